@@ -216,6 +216,11 @@ total at 7 taps                                         35 (bound 66)
 
 The slack to the bound pays for pipeline stages that timing may still call for.
 
+We measure the loop at the ports. A change of one tile-15 sample in beat ``n`` that flips
+only its error sign, not its decision, first changes the decisions of some later beat
+``m``. Beat ``m``'s multiplies run in cycle ``m + A + 1``, so the loop is ``m - n + A + 1``
+cycles.
+
 Scheduling
 ----------
 
