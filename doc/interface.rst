@@ -44,8 +44,8 @@ Sample and decision timing
 --------------------------
 
 ``rx_data`` and ``rx_valid`` are sampled on every rising edge of ``clk``. The decisions of a
-beat sampled at the end of cycle ``b`` are on ``dec_data`` during cycle ``b + A + 9`` (cycle
-``b + 12`` at 7 taps) with ``dec_valid`` high. An invalid beat gives ``dec_valid`` low and
+beat sampled at the end of cycle ``b`` are on ``dec_data`` during cycle ``b + A + 10`` (cycle
+``b + 13`` at 7 taps) with ``dec_valid`` high. An invalid beat gives ``dec_valid`` low and
 ``dec_data`` zero in the same slot. ``dec_valid`` and ``dec_data`` are low from the first
 edge of a compute reset until the first beat taken after it comes out.
 
@@ -149,15 +149,15 @@ reset ends                                       then taken
 Resets
 ------
 
-========== ================================================ ===================================
-Reset      Clears                                           Keeps
-========== ================================================ ===================================
-``rst_n``  the whole compute domain: pipelines, carry,      the AHB-Lite subordinate's state,
-           banks (to the reset coefficients), accumulators, which answers ERROR meanwhile
-           counter, schedule, ``ADAPT``, status; both FIFOs
-``hresetn`` the subordinate and both FIFOs                  the whole compute domain, including
-                                                            an armed request
-========== ================================================ ===================================
+============ ================================================ ===================================
+Reset        Clears                                           Keeps
+============ ================================================ ===================================
+``rst_n``    the whole compute domain: pipelines, carry,      the AHB-Lite subordinate's state,
+             banks (to the reset coefficients), accumulators, which answers ERROR meanwhile
+             counter, schedule, ``ADAPT``, status; both FIFOs
+``hresetn``  the subordinate and both FIFOs                   the whole compute domain, including
+                                                              an armed request
+============ ================================================ ===================================
 
 The minimum low times are 32 ``clk`` and 8 ``hclk`` cycles for ``rst_n``, and 8 ``hclk``
 and 8 ``clk`` cycles for ``hresetn``. When ``rst_n`` rises with setup before a ``clk`` edge,

@@ -50,20 +50,20 @@ Datapath arithmetic
 All quantities are two's-complement integers. Every operation below is exact unless it
 says otherwise, and the RTL keeps every sum at full width.
 
-============================ ========== ============================================
-Quantity                     Bits       Definition
-============================ ========== ============================================
-sample ``x``                 6          from ``rx_data``
-FFE coefficient ``c[t]``     9          ``t`` = 0 .. T-1
-Volterra coefficient ``v[l]`` 7          ``l`` = 0 .. 2
-DFE coefficient ``b``        7
-product ``q[l][m]``          8          ``sat8((x[m] * x[m-l] + 4) >>> 3)``
-FFE sum ``f[k]``             18         ``sum over t of c[t] * x[k-t]``
-Volterra sum ``w[k]``        16         ``sum over l of v[l] * q[l][k-2]``
-hypothesis level ``L(h)``    3          ``2h - 3`` for previous decision ``h`` = 0 .. 3
-slicer input ``y[k][h]``     19         ``f[k] + w[k] - 8 * b * L(h)``
-slicer value ``z[k][h]``     10         ``sat10(y[k][h] >>> 4)``
-============================ ========== ============================================
+============================== ========== ============================================
+Quantity                       Bits       Definition
+============================== ========== ============================================
+sample ``x``                   6          from ``rx_data``
+FFE coefficient ``c[t]``       9          ``t`` = 0 .. T-1
+Volterra coefficient ``v[l]``  7          ``l`` = 0 .. 2
+DFE coefficient ``b``          7
+product ``q[l][m]``            8          ``sat8((x[m] * x[m-l] + 4) >>> 3)``
+FFE sum ``f[k]``               18         ``sum over t of c[t] * x[k-t]``
+Volterra sum ``w[k]``          16         ``sum over l of v[l] * q[l][k-2]``
+hypothesis level ``L(h)``      3          ``2h - 3`` for previous decision ``h`` = 0 .. 3
+slicer input ``y[k][h]``       19         ``f[k] + w[k] - 8 * b * L(h)``
+slicer value ``z[k][h]``       10         ``sat10(y[k][h] >>> 4)``
+============================== ========== ============================================
 
 ``>>>`` is an arithmetic shift (rounding toward minus infinity), ``sat8`` clamps to -128 ..
 127 and ``sat10`` to -512 .. 511. The product rounding adds half an LSB and then truncates,
@@ -124,24 +124,27 @@ Stage numbers count clock edges from the edge that samples a beat at the north p
 result "at stage ``s``" sits in a register during cycle ``b + s`` for the beat sampled at
 the end of cycle ``b``. All tiles run the same stages in the same cycles.
 
-========= ============================================================================
-Stage     Registered result
-========= ============================================================================
-1         own three samples (capture)
-2 .. A    history from the west, and the window ``x[3i-H] .. x[3i+2]`` aligned at ``A``
-A+1       products ``q`` for cursor samples ``3i-2``, ``3i-1``, ``3i``
-A+2       FFE products ``c[t] * x``, Volterra products ``v[l] * q``, and ``b`` and ``3b``
-A+3       ``f + w`` for the three symbols
-A+4       maps ``g``, error signs for all hypotheses, and the tile map ``F``
-A+5 .. A+8 network levels 1 to 4, both directions
-A+9       resolved decisions (the south register), resolved error signs and hypotheses
-A+10      partial gradients
-A+11      gradient chain register
-========= ============================================================================
+========== ============================================================================
+Stage      Registered result
+========== ============================================================================
+1          own three samples (capture)
+2 .. A     history from the west, and the window ``x[3i-H] .. x[3i+2]`` aligned at ``A``
+A+1        products ``q`` for cursor samples ``3i-2``, ``3i-1``, ``3i``
+A+2, A+3   FFE products ``c[t] * x``, Volterra products ``v[l] * q`` and their sums, in
+           any intermediate form, with ``b`` carried along
+A+4        ``y[k][h]`` for the three symbols and four hypotheses
+A+5        maps ``g``, error signs for all hypotheses, and the tile map ``F``
+A+6 .. A+9 network levels 1 to 4, both directions
+A+10       resolved decisions (the south register), resolved error signs and hypotheses
+A+11       partial gradients
+A+12       gradient chain register
+========== ============================================================================
 
 The multiplies of stage A+2 read the tile's local coefficient copy during cycle
 ``b + A + 1``, so every coefficient applied to one beat comes from one swap epoch. The
-decisions of beat ``b`` are on ``dec_data`` during cycle ``b + A + 9``, together with
+multiply and sum take three stages because a 9 by 6 multiply and a ten-term sum do not fit
+one 903.5 ps stage each at SS with room for wiring. The decisions of beat ``b`` are on
+``dec_data`` during cycle ``b + A + 10``, together with
 ``dec_valid``. A beat with ``rx_valid`` low leaves zeros on ``dec_data`` and adds nothing to
 the gradients.
 
@@ -165,13 +168,13 @@ Sign-error LMS
 For symbol ``k`` with resolved hypothesis ``h`` and error sign ``s``, let ``sg`` be -1 when
 ``s`` is 1 and +1 otherwise. The regressors are ``x[k-t]`` for ``c[t]``, ``q[l][k-2]`` for
 ``v[l]`` and ``-L(h)`` for ``b``. Tile ``i`` sums ``sg * regressor`` over its three symbols
-of a valid beat at stage A+10, and zero for an invalid beat.
+of a valid beat at stage A+11, and zero for an invalid beat.
 
 The gradient chain runs west. Tile ``i`` adds its partial gradients to the chain from its
 east neighbour and registers the result, and tile 15's east input is tied to zero. The sum
 that leaves tile 0 in cycle ``u`` is therefore
 
-    ``G(u) = sum over i of partial[i] of beat (u - A - 11 - i)``
+    ``G(u) = sum over i of partial[i] of beat (u - A - 12 - i)``
 
 so a tile's contribution arrives one cycle later for each tile east of tile 0. The chain
 words are 12 bits for each FFE coefficient, 14 for each Volterra coefficient and 9 for the
@@ -199,20 +202,20 @@ so adaptation resumes from the host's value.
 
 ``run`` and ``step`` change only at a scheduled count (below), so the model knows the cycle
 of every change. The loop from a sample at tile 15's north pins to its update being used by
-every tile's multiplies is ``A + 32`` cycles:
+every tile's multiplies is ``A + 33`` cycles:
 
-====================================================== =========
-Step                                                    Cycles
-====================================================== =========
-capture and window alignment                            ``A``
-products, multiplies (read the coefficient copy)        1
-sum, slice, network levels, resolution                  7
-partial gradient and the gradient chain (16 hops)       17
-top gradient and step registers                         2
-accumulate, shadow write, swap                          3
-broadcast and local capture                             1
-total at 7 taps                                         35 (bound 66)
-====================================================== =========
+======================================================== =========
+Step                                                     Cycles
+======================================================== =========
+capture and window alignment                             ``A``
+products, multiply and sum, slice, networks, resolution  10
+partial gradient and tile 15's chain register            2
+gradient chain to the top (15 more hops)                 15
+top gradient and step registers                          2
+accumulate, shadow write, swap                           3
+broadcast and local capture                              1
+total at 7 taps                                          36 (bound 66)
+======================================================== =========
 
 The slack to the bound pays for pipeline stages that timing may still call for.
 
