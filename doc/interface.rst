@@ -61,7 +61,7 @@ OKAY.
   reaching the compute domain.
 * Every other transfer is pushed into the command FIFO in the first data-phase cycle, with
   ``hwdata`` for a write. ``hreadyout`` stays low until its response returns through the
-  read-data FIFO, typically 8 to 12 ``hclk`` cycles later.
+  read-data FIFO, typically 5 to 7 ``hclk`` cycles later.
 * OKAY ends with ``hreadyout`` high and ``hresp`` low, with ``hrdata`` valid for a read.
   ERROR takes the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
   ``hrdata`` is zero outside a read's OKAY cycle.
