@@ -236,15 +236,15 @@ module yvetot_eq (
 
     // VALID AND CONTROL
 
-    reg [ALIGN+8:0] valid_delay;   // bit 0 is stage 1
+    reg [ALIGN+9:0] valid_delay;   // bit 0 is stage 1
     reg             ctrl_reset;
     reg             ctrl_load;
 
     always @(posedge clk) begin
         if (compute_reset)
-            valid_delay <= {(ALIGN+9){1'b0}};
+            valid_delay <= {(ALIGN+10){1'b0}};
         else
-            valid_delay <= {valid_delay[ALIGN+7:0], rx_valid};
+            valid_delay <= {valid_delay[ALIGN+8:0], rx_valid};
     end
 
     always @(posedge clk) begin
@@ -252,7 +252,7 @@ module yvetot_eq (
         ctrl_load <= compute_reset || bank_change;
     end
 
-    assign dec_valid = valid_delay[ALIGN+8];
+    assign dec_valid = valid_delay[ALIGN+9];
 
     // WRAP REGISTER
 

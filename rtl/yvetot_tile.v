@@ -97,7 +97,7 @@ module yvetot_tile (
     wire valid_resolve;
     wire valid_gradient;
 
-    yvetot_tile_delay #(.WIDTH(1), .DEPTH(ALIGN+6)) valid_to_resolve (
+    yvetot_tile_delay #(.WIDTH(1), .DEPTH(ALIGN+7)) valid_to_resolve (
         .clk (clk),
         .in  (valid_captured),
         .out (valid_resolve)
@@ -127,7 +127,6 @@ module yvetot_tile (
     // WINDOW
 
     wire [6*SLOTS-1:0] window_aligned;
-    wire [6*SLOTS-1:0] window_multiply;
     wire [6*SLOTS-1:0] window_gradient;
 
     yvetot_tile_window sample_window (
@@ -138,15 +137,9 @@ module yvetot_tile (
         .window        (window_aligned)
     );
 
-    yvetot_tile_delay #(.WIDTH(6*SLOTS), .DEPTH(1)) window_to_multiply (
+    yvetot_tile_delay #(.WIDTH(6*SLOTS), .DEPTH(10)) window_to_gradient (
         .clk (clk),
         .in  (window_aligned),
-        .out (window_multiply)
-    );
-
-    yvetot_tile_delay #(.WIDTH(6*SLOTS), .DEPTH(8)) window_to_gradient (
-        .clk (clk),
-        .in  (window_multiply),
         .out (window_gradient)
     );
 
@@ -161,7 +154,7 @@ module yvetot_tile (
         .products (products_multiply)
     );
 
-    yvetot_tile_delay #(.WIDTH(72), .DEPTH(8)) products_to_gradient (
+    yvetot_tile_delay #(.WIDTH(72), .DEPTH(9)) products_to_gradient (
         .clk (clk),
         .in  (products_multiply),
         .out (products_gradient)
@@ -169,16 +162,14 @@ module yvetot_tile (
 
     // FILTER
 
-    wire [56:0] filter_sum;
-    wire [35:0] feedback;
+    wire [227:0] slicer_inputs;
 
     yvetot_tile_filter filter (
-        .clk          (clk),
-        .coefficients (coefficients),
-        .window       (window_multiply),
-        .products     (products_multiply),
-        .filter_sum   (filter_sum),
-        .feedback     (feedback)
+        .clk           (clk),
+        .coefficients  (coefficients),
+        .window        (window_aligned),
+        .products      (products_multiply),
+        .slicer_inputs (slicer_inputs)
     );
 
     // SLICER
@@ -190,12 +181,11 @@ module yvetot_tile (
     wire [11:0] signs_resolve;
 
     yvetot_tile_slicer slicer (
-        .clk        (clk),
-        .filter_sum (filter_sum),
-        .feedback   (feedback),
-        .maps       (maps_sliced),
-        .signs      (signs_sliced),
-        .tile_map   (tile_map)
+        .clk           (clk),
+        .slicer_inputs (slicer_inputs),
+        .maps          (maps_sliced),
+        .signs         (signs_sliced),
+        .tile_map      (tile_map)
     );
 
     yvetot_tile_delay #(.WIDTH(36), .DEPTH(4)) slicer_to_resolve (

@@ -21,11 +21,11 @@ module yvetot_tile_lms (
 
     input  wire                  clk;
     input  wire                  reset;           // captured compute reset
-    input  wire                  valid;           // stage A+9
-    input  wire [6*SLOTS-1:0]    window;          // stage A+9
-    input  wire [71:0]           products;        // stage A+9
-    input  wire [2:0]            error_signs;     // stage A+9
-    input  wire [5:0]            hypotheses;      // stage A+9
+    input  wire                  valid;           // stage A+10
+    input  wire [6*SLOTS-1:0]    window;          // stage A+10
+    input  wire [71:0]           products;        // stage A+10
+    input  wire [2:0]            error_signs;     // stage A+10
+    input  wire [5:0]            hypotheses;      // stage A+10
     input  wire [GRAD_WIDTH-1:0] grad_east_in;
     output wire [GRAD_WIDTH-1:0] grad_west_out;
 

@@ -1,13 +1,13 @@
 // Eastward prefix and westward suffix networks of tile maps.
 module yvetot_tile_networks (
     input  wire         clk,
-    input  wire [7:0]   tile_map,          // F, stage A+4
+    input  wire [7:0]   tile_map,          // F, stage A+5
     input  wire [127:0] prefix_west_in,
     output wire [127:0] prefix_east_out,
     input  wire [119:0] suffix_east_in,
     output wire [119:0] suffix_west_out,
-    output wire [7:0]   prefix,            // P, stage A+8
-    output wire [7:0]   suffix             // S, stage A+8
+    output wire [7:0]   prefix,            // P, stage A+9
+    output wire [7:0]   suffix             // S, stage A+9
 );
 
     // PREFIX LEVELS

@@ -2,13 +2,13 @@
 module yvetot_tile_resolve (
     input  wire        clk,
     input  wire        reset,         // captured compute reset
-    input  wire        valid,         // stage A+8
-    input  wire [7:0]  prefix,        // P, stage A+8
-    input  wire [7:0]  suffix,        // S, stage A+8
-    input  wire [23:0] maps,          // g per symbol, stage A+8
-    input  wire [11:0] signs,         // stage A+8
-    output reg  [5:0]  decision_out,  // Gray coded, stage A+9
-    output reg  [2:0]  error_signs,   // resolved, stage A+9
+    input  wire        valid,         // stage A+9
+    input  wire [7:0]  prefix,        // P, stage A+9
+    input  wire [7:0]  suffix,        // S, stage A+9
+    input  wire [23:0] maps,          // g per symbol, stage A+9
+    input  wire [11:0] signs,         // stage A+9
+    output reg  [5:0]  decision_out,  // Gray coded, stage A+10
+    output reg  [2:0]  error_signs,   // resolved, stage A+10
     output reg  [5:0]  hypotheses     // resolved previous decision per symbol
 );
 

@@ -1,11 +1,12 @@
 // Four-hypothesis slicer, error signs and the tile map.
 module yvetot_tile_slicer (
-    input  wire        clk,
-    input  wire [56:0] filter_sum,   // f + w per symbol, stage A+3
-    input  wire [35:0] feedback,     // -b L(h) in bits 9h+8:9h, stage A+3
-    output reg  [23:0] maps,         // g per symbol, stage A+4
-    output reg  [11:0] signs,        // error sign per symbol and hypothesis
-    output reg  [7:0]  tile_map      // F = g[3i+2] o g[3i+1] o g[3i]
+    input  wire         clk,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire [227:0] slicer_inputs,   // y[3i+j][h] in bits 19(4j+h)+18:19(4j+h), stage A+4
+    /* verilator lint_on UNUSEDSIGNAL */
+    output reg  [23:0]  maps,            // g per symbol, stage A+5
+    output reg  [11:0]  signs,           // error sign per symbol and hypothesis
+    output reg  [7:0]   tile_map         // F = g[3i+2] o g[3i+1] o g[3i]
 );
 
     // SLICING
@@ -17,23 +18,16 @@ module yvetot_tile_slicer (
     genvar hypothesis;
     generate
         for (symbol = 0; symbol < 3; symbol = symbol + 1) begin : symbol_lane
-            wire signed [18:0] sum = filter_sum[19*symbol +: 19];
-
             for (hypothesis = 0; hypothesis < 4; hypothesis = hypothesis + 1) begin : hypothesis_lane
-                wire        [8:0]  feedback_word = feedback[9*hypothesis +: 9];
-                wire signed [18:0] dfe_term = {{7{feedback_word[8]}}, feedback_word, 3'b000};
-                /* verilator lint_off UNUSEDSIGNAL */
-                wire signed [18:0] slicer_input = sum + dfe_term;
-                /* verilator lint_on UNUSEDSIGNAL */
-                wire signed [9:0]  coarse = slicer_input[18:9];
-                reg         [2:0]  band;
+                wire [9:0] coarse = slicer_inputs[19*(4*symbol+hypothesis)+9 +: 10];
+                reg  [2:0] band;
 
                 // Every decision threshold and reference level of z = sat10(y >>> 4) is a
                 // multiple of 32 inside the clamp range, so y >>> 9 alone gives both results.
                 always @* begin
-                    if (coarse < -10'sd4)
+                    if ($signed(coarse) < -10'sd4)
                         band = 3'd0;
-                    else if (coarse > 10'sd3)
+                    else if ($signed(coarse) > 10'sd3)
                         band = 3'd7;
                     else
                         band = {~coarse[2], coarse[1:0]};
