@@ -65,12 +65,21 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=host",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=bubbles",
+      "+test=extremes",
+      "+test=review",
+      "+test=phases"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/yvetot_model.sv",
-  "macros": ["yvetot_tile"],
+  "macros": [
+    "yvetot_tile"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/yvetot_eq/config.mk",

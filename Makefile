@@ -1,0 +1,140 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := help
+
+ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+THREADS := 6
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# CONTENT STAMPS
+
+# A stamp file is rewritten only when the hashed content changes, so a target that
+# depends on it is redone for new content and never for a new date.
+define content-stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@{ $(2); } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+endef
+
+hash-files = sha256sum $(1)
+hash-words = echo '$(1)'
+
+.PHONY: FORCE
+FORCE:
+
+# TILE
+
+TILE_CONFIG := $(ROOT)/flow/yvetot_tile/config.mk
+TILE_WORK := $(ROOT)/build/yvetot_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/yvetot_tile/base
+TILE_LOGS := $(TILE_WORK)/logs/asap7/yvetot_tile/base
+TILE_STAMPS := $(TILE_WORK)/stamps
+
+# DFFHQx4 has no scan twin, and the platform's own list would be overwritten from the config.
+# After synthesis the scan flops may be sized, so SDF leaves the list.
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+TILE_DONT_USE_LATER := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+tile-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+            DESIGN_CONFIG=$(TILE_CONFIG) WORK_HOME=$(1) \
+            NUM_CORES=$(THREADS) DONT_USE_CELLS='$(2)'
+TILE_ORFS_SYNTH = $(call tile-orfs,$(TILE_WORK),$(TILE_DONT_USE))
+TILE_ORFS = $(call tile-orfs,$(TILE_WORK),$(TILE_DONT_USE_LATER))
+
+TILE_RTL := $(sort $(wildcard rtl/yvetot_tile*.v)) rtl/yvetot_clock_gate.v \
+            rtl/yvetot_lane_buffer.v rtl/yvetot_config.vh
+TILE_SDC := constraints/yvetot_tile.sdc
+TILE_LIB := $(sort $(wildcard flow/lib/*.tcl))
+TILE_SETTINGS := $(TILE_CONFIG) flow/yvetot_tile/setup.tcl $(TILE_LIB)
+TILE_FLOORPLAN_TCL := flow/yvetot_tile/pre_floorplan.tcl flow/yvetot_tile/floorplan.tcl \
+                      flow/yvetot_tile/post_floorplan.tcl flow/yvetot_tile/pdn.tcl \
+                      flow/yvetot_tile/post_pdn.tcl
+TILE_PLACE_TCL := flow/yvetot_tile/post_global_place.tcl flow/yvetot_tile/post_resize.tcl \
+                  flow/yvetot_tile/post_detail_place.tcl
+
+# The synthesis stamp takes the config only up to its floorplan section.
+$(eval $(call content-stamp,$(TILE_STAMPS)/synth.sha,\
+    $(call hash-files,$(TILE_RTL)); sed -n '/^# FLOORPLAN/q;p' $(TILE_CONFIG); \
+    $(call hash-words,$(TILE_DONT_USE) $(THREADS))))
+$(eval $(call content-stamp,$(TILE_STAMPS)/floorplan.sha,\
+    cat $(TILE_STAMPS)/synth.sha; \
+    $(call hash-files,$(TILE_SDC) $(TILE_SETTINGS) $(TILE_FLOORPLAN_TCL)); \
+    $(call hash-words,$(TILE_DONT_USE_LATER))))
+$(eval $(call content-stamp,$(TILE_STAMPS)/place.sha,\
+    cat $(TILE_STAMPS)/floorplan.sha; \
+    $(call hash-files,$(TILE_PLACE_TCL))))
+
+$(TILE_STAMPS)/floorplan.sha: $(TILE_STAMPS)/synth.sha
+$(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/floorplan.sha
+
+$(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sha
+	$(TILE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
+	SIZE_DB=$(TILE_RESULTS)/1_synth.odb $(OPENROAD) flow/yvetot_tile/size.tcl \
+	    | tee $(TILE_WORK)/size.txt
+
+# The constraints are read again here, so a changed SDC needs no new synthesis.
+$(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha | $(TILE_RESULTS)/1_synth.odb
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	$(TILE_ORFS_SYNTH) do-1_synth
+	$(TILE_ORFS) do-floorplan
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sha | $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) do-place
+
+# FFE_TAPS SWEEP
+
+# Both Verilog front ends look beside the including file first, so each setting gets a
+# scratch copy of the tile sources next to its own header.
+TILE_SWEEP := 5 6 7 8 9
+
+$(TILE_WORK)/taps/%/size.txt: $(TILE_STAMPS)/synth.sha
+	rm -rf $(@D)/rtl
+	mkdir -p $(@D)/rtl
+	cp $(filter %.v,$(TILE_RTL)) $(@D)/rtl/
+	sed -E 's/(FFE_TAPS *= *)[0-9]+/\1$*/' rtl/yvetot_config.vh > $(@D)/rtl/yvetot_config.vh
+	$(call tile-orfs,$(@D),$(TILE_DONT_USE)) TILE_RTL_DIR=$(@D)/rtl do-yosys-canonicalize do-yosys do-1_synth
+	SIZE_DB=$(@D)/results/asap7/yvetot_tile/base/1_synth.odb $(OPENROAD) flow/yvetot_tile/size.tcl > $@
+
+sweep-tile: $(foreach taps,$(TILE_SWEEP),$(TILE_WORK)/taps/$(taps)/size.txt)
+	@for taps in $(TILE_SWEEP); do echo "FFE_TAPS = $$taps"; grep -E "^(cells|logic|flip|SLVT|area|snapped)" $(TILE_WORK)/taps/$$taps/size.txt; done
+
+.PHONY: synth-tile floorplan-tile place-tile early-tile check-tile test-check-tile ci-tile sweep-tile report-tile
+synth-tile: $(TILE_RESULTS)/1_synth.odb
+floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
+place-tile: $(TILE_RESULTS)/3_place.odb
+
+early-tile: $(TILE_RESULTS)/3_place.odb
+	signoff run signoff/yvetot_tile.toml --early $<
+
+# Timing, Vt and utilization of the placed tile, with pictures of its placement.
+report-tile: $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/yvetot_tile/report.tcl RUN_LOG_NAME_STEM=3_report \
+	    TILE_REPORT_DB=3_place.odb TILE_IMAGE_DIR=$(TILE_WORK) QT_QPA_PLATFORM=offscreen
+
+TILE_CHECK = TILE_CONFIG=$(TILE_CONFIG) $(OPENROAD) flow/scripts/check_floorplan.tcl
+
+check-tile: $(TILE_RESULTS)/3_place.odb
+	CHECK_DB=$< $(TILE_CHECK)
+
+# Passes only when the check rejects the bad case, and for the planted reason.
+test-check-tile:
+	@if CHECK_DB=tests/cases/yvetot_tile_pin_offset.def $(TILE_CHECK) > $(TILE_WORK)/bad_case.log 2>&1; then \
+	    echo "check_floorplan accepted tests/cases/yvetot_tile_pin_offset.def"; exit 1; \
+	fi
+	@grep -q "pin pair" $(TILE_WORK)/bad_case.log || { cat $(TILE_WORK)/bad_case.log; exit 1; }
+	@echo "check_floorplan rejects tests/cases/yvetot_tile_pin_offset.def as it should"
+
+ci-tile: place-tile
+	$(MAKE) --no-print-directory check-tile
+	$(MAKE) --no-print-directory test-check-tile
+
+# TOP
+
+-include flow/yvetot_eq/rules.mk
+
+.PHONY: help
+help:
+	@echo "Tile: synth-tile floorplan-tile place-tile early-tile check-tile test-check-tile ci-tile report-tile sweep-tile"

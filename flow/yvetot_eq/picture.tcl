@@ -1,0 +1,33 @@
+read_db $::env(TOP_BUILD)/3_place.odb
+
+# PLACEMENT VIEW
+# A wide block, so the picture is fixed in width and the supply straps are hidden.
+gui::clear_highlights -1
+gui::clear_selections
+gui::fit
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible true
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible true
+gui::set_display_controls "Misc/Instances/Names" visible true
+gui::set_display_controls "Misc/Regions" visible true
+gui::set_display_controls "Misc/Scale bar" visible true
+# Offscreen, save_image needs the area spelled out.
+set die [[ord::get_db_block] getDieArea]
+set width [ord::dbu_to_microns [$die dx]]
+set height [ord::dbu_to_microns [$die dy]]
+save_image -area [list 0 0 $width $height] -width 3000 $::env(TOP_BUILD)/3_place.png
+
+# WEST END
+save_image -area [list 0 0 [expr {2 * $height / 3}] $height] -width 2000 $::env(TOP_BUILD)/3_place_west.png
+
+foreach picture {3_place.png 3_place_west.png} {
+    if {![file exists $::env(TOP_BUILD)/$picture]} {
+        error "no picture $picture"
+    }
+}

@@ -1,0 +1,54 @@
+set build $::env(TOP_BUILD)
+set platform $::env(TOP_PLATFORM)
+source $platform/liberty_suppressions.tcl
+foreach library [lsort [glob flow/lib/*.tcl]] {
+    source $library
+}
+set_thread_count $::env(TOP_THREADS)
+
+# LIBRARIES
+define_corners slow fast
+foreach library $::env(TOP_LIBS_SLOW) {
+    read_liberty -corner slow $library
+}
+read_liberty -corner slow $::env(TOP_VIEWS)/yvetot_tile_slow.lib
+foreach library $::env(TOP_LIBS_FAST) {
+    read_liberty -corner fast $library
+}
+read_liberty -corner fast $::env(TOP_VIEWS)/yvetot_tile_fast.lib
+
+# DESIGN
+proc load_design {input} {
+    global platform
+    if {[file extension $input] eq ".odb"} {
+        read_db $input
+    } else {
+        foreach lef $::env(TOP_LEFS) {
+            read_lef $lef
+        }
+        read_lef $::env(TOP_TILE_LEF)
+        read_verilog $input
+        link_design yvetot_eq
+    }
+
+    source $platform/setRC.tcl
+    # The platform gives M8 and M9 no resistance, which stops the grid checks.
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
+    set_dont_use $::env(TOP_DONT_USE)
+}
+
+# Tiles as {index instance} in symbol order. Tile n takes rx_data[18n] on sample_in[0].
+proc tiles_in_order {} {
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "yvetot_tile"} continue
+        set net [[$inst findITerm {sample_in[0]}] getNet]
+        set port [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]
+        if {$port eq "" || ![regexp {^rx_data\[(\d+)\]$} [$port getName] -> bit]} {
+            error "[$inst getName]: sample_in\[0\] is not driven straight from rx_data"
+        }
+        lappend tiles [list [expr {$bit / 18}] $inst]
+    }
+    return [lsort -integer -index 0 $tiles]
+}

@@ -1,0 +1,3 @@
+source $::env(TILE_SETUP_TCL)
+
+tile::assert_supplies

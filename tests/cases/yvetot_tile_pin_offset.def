@@ -1,0 +1,21 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN yvetot_tile ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 47952 172800 ) ;
+PINS 2 ;
+- hist_west_in[0] + NET hist_west_in[0] + DIRECTION INPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( 0 -12 ) ( 240 12 )
+    + FIXED ( 0 160044 ) N ;
+- hist_east_out[0] + NET hist_east_out[0] + DIRECTION OUTPUT + USE SIGNAL
+  + PORT
+    + LAYER M4 ( -240 -12 ) ( 0 12 )
+    + FIXED ( 47952 160092 ) N ;
+END PINS
+NETS 2 ;
+- hist_west_in[0] ( PIN hist_west_in[0] ) ;
+- hist_east_out[0] ( PIN hist_east_out[0] ) ;
+END NETS
+END DESIGN
