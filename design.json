@@ -67,12 +67,15 @@
     "plusargs": [
       "+test=workload",
       "+test=host",
+      "+test=host +hphase_ps=1650",
       "+test=resets",
-      "+test=reset_min",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2 +hphase_ps=1170",
       "+test=bubbles",
       "+test=extremes",
       "+test=review",
-      "+test=phases"
+      "+test=phases",
+      "+test=phases +hphase_ps=2100"
     ]
   },
   "spec": "doc/plan.rst",

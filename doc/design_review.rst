@@ -24,20 +24,20 @@ or run that covers it.
      - Each reset reaches the other domain through a synchronizer. A hold and acknowledge
        handshake clears both pointer sets of both FIFOs only while both sides hold. While the
        compute reset or its copy is active every new or waiting transfer ends in ERROR.
-     - TBD
+     - bench ``review`` (``f1_hresetn_pointer_positions``, ``f1_rst_n_during_read``), ``resets``, ``reset_min``
    * - 2
      - With ``hresetn`` through a synchronizer, a NONSEQ write in the first cycle after the
        release completes OKAY but never reaches the FIFO.
      - serious
      - ``hresetn`` resets the subordinate directly. Synchronized copies serve only the
        crossing.
-     - TBD
+     - bench ``review`` (``f2_first_transfer_after_hresetn``), ``resets`` (``hresetn_first_cycle_read``)
    * - 3
      - ``rst_n`` low for 20 cycles with ``rx_valid`` low leaves every valid-qualified clock
        gate closed, so history, carry, accumulators and banks keep their power-up values.
      - serious
      - The compute reset is part of every clock-gate enable.
-     - TBD
+     - bench ``review`` (``f3_reset_with_rx_valid_low``), four-state check (``tests/xcheck``)
    * - 4
      - With adaptation running the engine rewrites the shadow bank every cycle, so a host
        write lasts one cycle, and after a freeze the first update drops the host's value.
@@ -45,49 +45,49 @@ or run that covers it.
      - The accumulators are the coefficient state. The engine owns the shadow bank while
        adapting and host writes get ERROR. A host write while frozen also loads the
        accumulator.
-     - TBD
+     - bench ``review`` (``f4_host_writes_kept``), ``host`` (``frozen_write_loads_accumulator``, ``drain_cycles``)
    * - 5
      - FFE taps are read at the multiply stage and the DFE tap one stage later, so the beat
        that straddles a swap uses old FFE and new DFE taps.
      - serious
      - ``b`` and ``3b`` are taken in the multiply stage from the same coefficient copy.
-     - TBD
+     - bench ``review`` (``f5_swap_whole_beats``)
    * - 6
      - A decision ripple (``last``) across 16 tiles needs 833 ps against 752 ps. ``coef`` and
        ``wrap`` miss by about 18 ps with plain buffers.
      - serious
      - Both prefix directions run and each tile keeps its own carry loop. ``coef``, ``ctrl``
        and ``wrap`` use one LVT buffer per tile, held to 30 ps pin to pin.
-     - TBD
+     - tile and top placement runs (lane slack at SS), runs/2026-12-24-placement.rst
    * - 7
      - A host swap written over AHB-Lite takes effect in cycle N or N+1 depending on the
        ``hclk`` phase, so the model cannot predict the decisions.
      - serious
      - Swaps and snapshots happen at a host-written count of a free-running counter.
-     - TBD
+     - bench ``phases`` at three ``hclk`` offsets in each of two runs
    * - 8
      - A clock trunk from the west pin needs padding at tile 0 that shrinks at FF while the
        wire delay does not, so tile 15 arrives 50 to 70 ps late.
      - serious
      - Trunk to the middle of the block, then a balanced binary tree of equal branches.
-     - TBD
+     - clock tree run, not yet built (open)
    * - 9
      - 27,000 cells at 0.10 um2 fill a 37 um tile to 53% before taps, tree and repair.
      - serious
      - The tile is sized from the synthesized area with scan flops plus 16% growth.
-     - TBD
+     - tile floorplan derived from synthesized area, runs/2026-12-24-placement.rst
    * - 10
      - With feed points at 50 um bumps the top's mesh drops 1.3 to 2.7%, while a tile drops
        about 0.2%, so an even split starves the top.
      - minor
      - Top 2.0%, tile 1.0%, the top analysed with bump-site feed points.
-     - TBD
+     - IR-drop run, not yet made (open)
    * - 11
      - A clock-gate test enable from ``test_mode`` passes the clock in capture, so a stuck
        enable is never seen.
      - minor
      - The test enable is ``scan_en``.
-     - TBD
+     - RTL: every clock gate takes ``scan_en`` on its test enable; no bench test
    * - 12
      - Shadow-bank ownership checked in ``hclk`` disagrees with the engine in ``clk``. A write
        in the transfer after "run", or after ``hresetn`` pulsed alone while adapting, gets
@@ -95,36 +95,36 @@ or run that covers it.
      - serious
      - Ownership is decided in ``clk`` when the command executes, and every write waits for
        its status through the read-data FIFO.
-     - TBD
+     - bench ``review`` (``write_right_after_engine_start``, ``write_after_hresetn_while_adapting``)
    * - 13
      - A reset copy asserted asynchronously into a running domain races the synchronous
        pointer resets, so a stale command can execute for one cycle.
      - serious
      - Both edges of every copied reset are synchronized, and the pointers clear only under
        the hold and acknowledge handshake.
-     - TBD
+     - bench ``review`` (``no_stale_command_after_hresetn``), ``reset_min`` (``hresetn_sweep``, ``rst_n_sweep``)
    * - 14
      - A gap in ``rx_valid`` has no defined effect on history, DFE carry or gradients, so the
        model and RTL can differ.
      - serious
      - Symbol order counts valid beats only. The wrap register and the carry hold across an
        invalid beat, and its gradient contribution is zero.
-     - TBD
+     - bench ``bubbles`` (``single_gaps``, ``long_gaps``, ``random_gaps``, ``gaps_around_reset``)
    * - 15
      - A registered ``scan_en`` still reads 1 at the capture edge, so the tiles shift instead
        of capturing.
      - serious
      - ``scan_en`` is an unregistered buffered feedthrough to every scan flop and clock gate.
-     - TBD
+     - RTL: ``scan_en`` reaches the tiles unregistered; the scan load, capture and unload simulation is not yet written (open)
    * - 16
      - Adaptation start, freeze and step changes take effect on a cycle that depends on the
        crossing, so the accumulators are not bit-exact.
      - serious
      - ``run`` and ``step`` change only at a scheduled count.
-     - TBD
+     - bench ``phases`` (``same_schedule_all_phases``)
    * - 17
      - A scheduled swap that arrives after its target waits for the counter to wrap.
      - serious
      - The request is compared with a signed modular difference on arrival, refused when
        late, and the refusal is a sticky status bit.
-     - TBD
+     - bench ``review`` (``late_swap_refused``), ``host`` (``late_action``)

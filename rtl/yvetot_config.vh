@@ -1,3 +1,3 @@
 // Build configuration shared by the tile and the top.
 
-localparam integer FFE_TAPS = 7;   // allowed 5 to 9
+localparam integer FFE_TAPS = 8;   // allowed 5 to 9
