@@ -30,7 +30,6 @@ FORCE:
 TILE_CONFIG := $(ROOT)/flow/yvetot_tile/config.mk
 TILE_WORK := $(ROOT)/build/yvetot_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/yvetot_tile/base
-TILE_LOGS := $(TILE_WORK)/logs/asap7/yvetot_tile/base
 TILE_STAMPS := $(TILE_WORK)/stamps
 
 # DFFHQx4 has no scan twin, and the platform's own list would be overwritten from the config.
@@ -121,6 +120,7 @@ check-tile: $(TILE_RESULTS)/3_place.odb
 
 # Passes only when the check rejects the bad case, and for the planted reason.
 test-check-tile:
+	@mkdir -p $(TILE_WORK)
 	@if CHECK_DB=tests/cases/yvetot_tile_pin_offset.def $(TILE_CHECK) > $(TILE_WORK)/bad_case.log 2>&1; then \
 	    echo "check_floorplan accepted tests/cases/yvetot_tile_pin_offset.def"; exit 1; \
 	fi
@@ -138,3 +138,35 @@ ci-tile: place-tile
 .PHONY: help
 help:
 	@echo "Tile: synth-tile floorplan-tile place-tile early-tile check-tile test-check-tile ci-tile report-tile sweep-tile"
+
+# CHECKS
+
+.PHONY: function xcheck test-xcheck ci
+
+function:
+	signoff run signoff/yvetot_eq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function
+
+xcheck:
+	tests/xcheck/run.sh
+
+# Passes only when the four-state check rejects a design whose control output stays unknown.
+test-xcheck:
+	@if tests/xcheck/run.sh tests/cases/xcheck_unreset_valid.v > build/xcheck_bad.log 2>&1; then \
+	    echo "xcheck accepted tests/cases/xcheck_unreset_valid.v"; exit 1; \
+	fi
+	@echo "xcheck rejects tests/cases/xcheck_unreset_valid.v as it should"
+
+# Each step runs even when an earlier one fails, and the summary line counts them.
+CI_STEPS := function xcheck test-xcheck ci-tile early-tile place-top check-top early-top
+
+ci:
+	@mkdir -p build
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -111,7 +111,7 @@ leave_by [expr {$wrap_arrival + $feedthrough_out}] [tile_ports wrap_west_out*]
 
 # NETWORK LANES
 
-# Lane r of a level arrives after r - first feedthroughs and leaves after one more; the first
+# Lane r of a level arrives after r - first feedthroughs and leaves after one more. The first
 # lane of a level leaves from the tile's own register.
 proc network_lanes {input output firsts lanes} {
     upvar register_to_neighbour register_to_neighbour feedthrough feedthrough driver_allowance driver_allowance

@@ -45,7 +45,7 @@ Sample and decision timing
 
 ``rx_data`` and ``rx_valid`` are sampled on every rising edge of ``clk``. The decisions of a
 beat sampled at the end of cycle ``b`` are on ``dec_data`` during cycle ``b + A + 10`` (cycle
-``b + 13`` at 7 taps) with ``dec_valid`` high. An invalid beat gives ``dec_valid`` low and
+``b + 14`` at 8 taps) with ``dec_valid`` high. An invalid beat gives ``dec_valid`` low and
 ``dec_data`` zero in the same slot. ``dec_valid`` is low from the first edge of a compute
 reset until the first beat taken after it comes out. ``dec_data`` still carries the beats
 already in the tiles for three more edges, because the reset reaches each tile through the

@@ -21,14 +21,30 @@ include, so the tile is never instantiated with an override.
 ============== ====================== =============================================
 Name           Value                  Meaning
 ============== ====================== =============================================
-``FFE_TAPS``   7 (allowed 5 to 9)     FFE taps per symbol, written ``T`` below
+``FFE_TAPS``   8 (allowed 5 to 9)     FFE taps per symbol, written ``T`` below
 ``H``          ``T - 1``              samples of history a tile needs from the west
 ``A``          ``1 + ceil(H / 3)``    stage at which a tile's window is aligned
 ``CURSOR``     2                      FFE tap that carries the cursor
 ``FRAC``       16                     fraction bits of each accumulator
 ============== ====================== =============================================
 
-With 7 taps, ``H`` is 6 and ``A`` is 3. With 8 or 9 taps ``A`` is 4.
+With 8 taps, ``H`` is 7 and ``A`` is 4. With 5 to 7 taps ``A`` is 3.
+
+The tap count was set from the first synthesis, to come nearest 27,000 cells a tile:
+
+=========== ============ ============== =============
+``T``       Cells        Logic cells    Flip-flops
+=========== ============ ============== =============
+5           22,286       21,430         2,474
+6           21,701       20,830         2,617
+7           23,887       22,950         2,742
+8           27,016       25,993         2,937
+9           28,070       27,004         3,059
+=========== ============ ============== =============
+
+Logic cells leave out buffers and ties. We take 8, whose total is nearest 27,000 and which
+leaves more timing margin than 9. The counts come from ``make sweep-tile`` (synthesis at SS,
+plain flip-flops, before scan).
 
 Symbol stream
 -------------
@@ -178,7 +194,7 @@ that leaves tile 0 in cycle ``u`` is therefore
 
 so a tile's contribution arrives one cycle later for each tile east of tile 0. The chain
 words are 12 bits for each FFE coefficient, 14 for each Volterra coefficient and 9 for the
-DFE coefficient (``12T + 51`` bits, 135 at 7 taps). The extremes (48 x 32, 48 x 127 and
+DFE coefficient (``12T + 51`` bits, 147 at 8 taps). The extremes (48 x 32, 48 x 127 and
 48 x 3) fit, so nothing saturates.
 
 Adaptation engine and banks
@@ -214,7 +230,7 @@ gradient chain to the top (15 more hops)                 15
 top gradient and step registers                          2
 accumulate, shadow write, swap                           3
 broadcast and local capture                              1
-total at 7 taps                                          36 (bound 66)
+total at 8 taps                                          37 (bound 66)
 ======================================================== =========
 
 The slack to the bound pays for pipeline stages that timing may still call for.
@@ -309,14 +325,14 @@ named ``LANE_west_in``, ``LANE_east_out``, ``LANE_east_in`` and ``LANE_west_out`
 east pin has its west partner at the same offset and layer.
 
 =========== ====== ========================================= ===================
-Lane        Dir    Kind                                      Bits at 7 taps
+Lane        Dir    Kind                                      Bits at 8 taps
 =========== ====== ========================================= ===================
-``hist``    east   registered hop                            ``6H`` = 36
-``wrap``    west   feedthrough, one cycle                    ``6H`` = 36
+``hist``    east   registered hop                            ``6H`` = 42
+``wrap``    west   feedthrough, one cycle                    ``6H`` = 42
 ``prefix``  east   feedthrough, registered per level         128
 ``suffix``  west   feedthrough, registered per level         120
-``grad``    west   registered hop with adder                 ``12T + 51`` = 135
-``coef``    east   feedthrough, one cycle, copied in a tile  ``9T + 28`` = 91
+``grad``    west   registered hop with adder                 ``12T + 51`` = 147
+``coef``    east   feedthrough, one cycle, copied in a tile  ``9T + 28`` = 100
 ``ctrl``    east   feedthrough: valid, reset, load           3
 ``test``    east   feedthrough: ``scan_en``                  1
 ``scan``    both   chain segments                            16 + 16

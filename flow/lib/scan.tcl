@@ -109,7 +109,7 @@ proc scan::snake {flops direction column} {
 
 # Splits the flops north to south into one stripe per segment, equal in count, and
 # stitches each from its input port through its flops and a lockup latch to its output port.
-# segments: {input_port output_port east|west} north first.
+# Each segment is {input_port output_port east|west}, north first.
 proc scan::stitch {segments lockup_master {exclude {}}} {
     variable buffer_master
     set block [ord::get_db_block]

@@ -280,6 +280,8 @@ section pins {
     }
     if {$crossed} {
         fail pins "$crossed north or south pins sit on an M5 strap"
+    } else {
+        pass pins "north and south pins clear of the M5 straps"
     }
 }
 

@@ -11,8 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # GRID
 
-# M1 and M2 rails under every row, M5 straps as the tile's supply pins; the top reaches them
-# from M6, so the tile keeps M3 and M4 free of straps and M4 free for the lane pins.
+# M1 and M2 rails run under every row, and the M5 straps are the tile's supply pins, which the
+# top reaches from M6. M3 and M4 carry no straps, so the lane pins on M4 keep their tracks.
 define_pdn_grid -name tile -voltage_domains CORE -pins M5
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

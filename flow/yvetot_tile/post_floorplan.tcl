@@ -4,8 +4,8 @@ set block [ord::get_db_block]
 
 # THRESHOLD VOLTAGE
 
-# Synthesis reaches for SLVT wherever it can; the tile has slack to spare, so every SLVT
-# cell goes back to LVT and repair may bring back only what timing needs.
+# Synthesis reaches for SLVT wherever it can. The tile has slack to spare, so every SLVT
+# cell goes back to LVT and repair brings back only what timing needs.
 set folded 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -17,9 +17,9 @@ utl::info FLW 911 "$folded SLVT cells folded to LVT."
 
 # FEEDTHROUGHS
 
-# Each lane buffer sits at its input pin and drives the wire across, as an SLVT BUFx6f: the
-# RTL's BUFx4f misses 30 ps across the tile at SS. A port that also feeds the tile gets a tap
-# buffer, so the port meets buffers only and port buffering leaves it alone.
+# Each lane buffer becomes an SLVT BUFx6f at its input pin and drives the wire across, since
+# the RTL's BUFx4f misses 30 ps across the tile at SS. A port that also feeds the tile gets a
+# tap buffer, so the port meets buffers only and port buffering leaves it alone.
 set feedthroughs [pins::feedthrough_buffers]
 set taps {}
 set lane_master [[ord::get_db] findMaster $tile::feedthrough_master]
@@ -56,7 +56,7 @@ utl::info FLW 914 "$swapped flip-flops swapped for scan flip-flops."
 
 # FENCES
 
-# Bands hold their cells during global placement only; the free columns along the lane edges
+# Bands hold their cells during global placement only. The free columns along the lane edges
 # and the rows between bands take port buffers, lane buffers and unnamed glue.
 set core [$block getCoreArea]
 set west [expr {[$core xMin] + [pins::dbu $tile::edge_gap]}]

@@ -14,7 +14,7 @@ tile::global_connect
 # FENCES
 
 # The bands have shaped global placement. Repair, the clock tree and legalization add cells
-# that belong to no band, so the fences go; the band extents stay as a property.
+# that belong to no band, so the fences go. The band extents stay as a property.
 foreach region [$block getRegions] {
     foreach group [$region getGroups] {
         odb::dbGroup_destroy $group

@@ -2,5 +2,5 @@ source $::env(TILE_SETUP_TCL)
 
 # SETUP REPAIR
 
-# Repair setup on the global placement, before legalization; hold waits for the clock tree.
+# Setup is repaired on the global placement, before legalization. Hold waits for the tree.
 repair_timing_helper -setup

@@ -31,9 +31,12 @@ namespace eval tile {
     variable chain_spread 0.10             ;# allowed deviation of a segment from the mean length
     variable lockup_master DLLx1_ASAP7_75t_L
     variable scan_enable_port test_west_in
-    variable tap_master BUFx2_ASAP7_75t_L
+    variable synchronizer_pattern {*sync*stage1*}   ;# first stage of the project's synchronizer
+
+    # FEEDTHROUGHS
+
     variable feedthrough_master BUFx6f_ASAP7_75t_SL
-    variable synchronizer_pattern {*sync*stage*0*}
+    variable tap_master BUFx2_ASAP7_75t_L
 
     # LAYERS
 
@@ -187,7 +190,7 @@ proc tile::band_range {band} {
     error "no band $band"
 }
 
-# Scan segments north to south: input port, output port and direction.
+# Scan segments north to south, each as input port, output port and direction.
 proc tile::segments {} {
     variable chains
     set found {}
@@ -261,8 +264,8 @@ proc tile::tied_endpoints {} {
 }
 
 # Stops the flow on an unconstrained endpoint, an unclocked register, a missing port delay
-# or a loop. A register input held by a tie has no path to constrain and is only listed;
-# before stitching, open scan inputs are free as well.
+# or a loop. A register input held by a tie has no path to constrain and is only listed.
+# Before stitching, open scan inputs are free as well.
 proc tile::assert_constrained {{open_scan_inputs 0}} {
     set tied [tied_endpoints]
     set found 0
@@ -352,7 +355,7 @@ proc tile::report_vt {} {
     return [expr {double($count(SL)) / $total}]
 }
 
-# Cells over the core, the way sign-off counts it: taps included, fill and decap left out.
+# Cells over the core as sign-off counts it, with taps and without fill or decap.
 proc tile::utilization {} {
     set block [ord::get_db_block]
     set area 0.0
