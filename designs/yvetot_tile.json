@@ -59,7 +59,7 @@
   "flow": {
     "config": "flow/yvetot_tile/config.mk",
     "sdc": [
-      "constraints/yvetot_tile.func.sdc"
+      "constraints/yvetot_tile.sdc"
     ]
   },
   "goal": {

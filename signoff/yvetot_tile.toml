@@ -8,11 +8,22 @@ gds = "build/yvetot_tile/results/asap7/yvetot_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/yvetot_tile.func.sdc"]
+sdc = ["constraints/yvetot_tile.sdc"]
+vars = { tile_mode = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/yvetot_tile.shift.sdc"]
+sdc = ["constraints/yvetot_tile.sdc"]
+vars = { tile_mode = "shift" }
+
+# The tile's own port budgets are derived in the design plan and written in its SDC; these
+# entries are the floor that every pin budget there must meet.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 2.0
 
 [[inserted]]
 hold = { test_west_in = 0 }

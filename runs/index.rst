@@ -1,0 +1,23 @@
+Runs
+====
+
+One row a run that decided something, newest last. Slack is at the slow corner (SS, 5% OCV,
+30 ps setup uncertainty) with ideal clocks, since no clock tree is built yet. Hold is at the
+fast corner. Utilization is of the core, area is placed cell area.
+
+========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
+Run                        Commit    Stage reached  WNS (ps)  TNS (ps)   Hold    Over-  DRC   Area (um2)  Record
+                                                                         (ps)    flow
+========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
+tile stage delays          74f0169   synthesis      -254      n/a        n/a     n/a    n/a   2,785       repipeline
+tile placement 1           74f0169   placement      -1051     -1,208,466 0.1     n/a    n/a   n/a         placement
+tile sweep                 c1f036c   synthesis      n/a       n/a        n/a     n/a    n/a   2,726-3,476 sweep
+tile placement 2 (T = 7)   c1f036c   placement      0.0       0          0.2     n/a    n/a   3,243       placement
+top placement (T = 7)      c1f036c   placement      +17.2     0          +15.5   n/a    n/a   1,696 own   placement
+========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
+
+The records:
+
+* ``repipeline.rst``: the multiply and sum moved from two stages to three.
+* ``sweep.rst``: cell counts for ``FFE_TAPS`` 5 to 9 and the choice of 8.
+* ``placement.rst``: the first placements of the tile and the top.
