@@ -43,8 +43,8 @@ export SETUP_SLACK_MARGIN = 0
 # FLOORPLAN
 
 # Outline, margins and rows as derived in the physical notes.
-export TILE_WIDTH = 44.496
-export TILE_HEIGHT = 159.84
+export TILE_WIDTH = 47.52
+export TILE_HEIGHT = 168.48
 export TILE_MARGIN_X = 0.54
 export TILE_MARGIN_Y = 0.54
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
