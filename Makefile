@@ -144,7 +144,7 @@ help:
 .PHONY: function xcheck test-xcheck ci
 
 function:
-	signoff run signoff/yvetot_eq.toml --only lock,design,bench -j $(THREADS) --out build/signoff/function
+	signoff run signoff/yvetot_eq.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
 
 xcheck:
 	tests/xcheck/run.sh

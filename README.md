@@ -51,7 +51,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs the sign-off command's function checks (`signoff run --only lock,design,bench`), the
+It runs the sign-off command's function checks (`signoff run --only lock,design,bench,mutants`), the
 four-state check and its bad case, the tile flow through placement with the floorplan and scan
 check and its bad case, `signoff run --early` on both levels, and the top flow through
 placement. It ends with a line `N passed, N failed`.
@@ -63,7 +63,7 @@ Other targets:
 | `make sweep-tile` | synthesizes the tile for `FFE_TAPS` 5 to 9 and prints the counts |
 | `make place-tile`, `make check-tile`, `make early-tile` | tile through placement, own check, early sign-off |
 | `make abstract-tile`, `make place-top`, `make check-top`, `make early-top` | the same for the top |
-| `make function` | `signoff run --only lock,design,bench` on the top |
+| `make function` | `signoff run --only lock,design,bench,mutants` on the top |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
 
 Tools needed: the `signoff` command (the project's sign-off), OpenROAD and OpenSTA, Yosys with
