@@ -341,3 +341,390 @@ Lane        Dir    Kind                                      Bits at 8 taps
 ``coef``, ``ctrl`` and ``wrap`` cross the whole block in one cycle, so they are
 setup-critical. Each tile feedthrough on them is one LVT or SLVT buffer with no port buffers
 around it, held to 30 ps at SS from pin to pin, channel included.
+
+Tile floorplan
+--------------
+
+``yvetot_tile`` is hardened once and placed sixteen times, west to east, as full-height strips
+of the block. These notes give the numbers that the tile flow implements and how we derived
+them. The derivation below was first made at 7 taps, and the last row of the outline table
+gives the 8-tap outline that the flow now uses.
+
+Size
+~~~~
+
+We count cells at the first synthesis, at the slow corner, with the closing settings for a
+block of this size (empty adder map, ABC area script, LVT, RVT and SLVT libraries, buffers
+removed). Logic cells leave out buffers and tie cells. Each setting was synthesized from a
+scratch copy of the tile sources next to its own copy of the configuration header, because
+both Verilog front ends look beside the including file before the include path.
+
+========== ======= ============ ========== =================== ==================
+FFE_TAPS   Cells   Logic cells  Flip-flops Area (um2)          Area with scan (um2)
+========== ======= ============ ========== =================== ==================
+5          22,286  21,430       2,474      2,726               2,907
+6          21,701  20,830       2,617      2,726               2,916
+7          23,887  22,950       2,742      2,949               3,149
+8          27,016  25,993       2,937      3,323               3,537
+9          28,070  27,004       3,059      3,476               3,699
+========== ======= ============ ========== =================== ==================
+
+The setting nearest 27,000 cells is 8 by all cells and 9 by logic cells. Note that the area
+script's mapping of the filter moves by several percent from one setting to the next, so the
+counts do not grow evenly with the taps.
+
+Outline
+~~~~~~~
+
+Area with scan counts every plain flip-flop at the area of its scan twin (SDFH for DFFHQN, of
+the same drive). We take 16 % for repair, the clock tree and hold buffers, and a final
+utilization of 53 % of the core::
+
+    core area   = 1.16 * area with scan / 0.53
+    block width = 16 * (w + 4.32) + 24 = 5 * h
+    core        = (w - 2 * 0.54) * (h - 2 * 0.54)
+
+The 4.32 um channels separate the tiles and flank tiles 0 and 15, and the top region takes
+about 24 um at the west end. We solve for ``h``, round it to a multiple of 2.16 um (eight
+rows of 0.27 um, and 45 M4 tracks of 48 nm), and then round ``w`` up to a multiple of 0.432 um
+(eight sites of 54 nm, and nine M5 tracks of 48 nm). With ``w + 4.32`` on that grid, every
+tile origin of the block lands on the site and M5 track grids.
+
+======================== ==========================
+Quantity                 Value
+======================== ==========================
+Area with scan           3,148.8 um2
+Core area needed         6,892 um2
+Exact solution           44.32 x 160.45 um
+Tile outline             44.496 x 159.840 um
+Core                     43.416 x 158.760 um, 588 rows
+Block outline            805.1 x 159.8 um (5.04 : 1)
+Final utilization        53.0 %
+At 8 taps                47.520 x 168.480 um
+======================== ==========================
+
+The first estimate of 41.5 x 151 um was for a larger cell area per tile than the RTL now
+gives. ``make synth-tile`` prints the derivation again from every new netlist, and the
+outline in the tile configuration must follow it when the RTL or ``FFE_TAPS`` changes.
+
+The core sits 0.54 um inside the die on every side. No cell is placed in that ring, so the
+lane pins on M4 and the edge pins on M5 have room to leave the edge.
+
+Bands
+~~~~~
+
+The tile is cut into four bands, north to south in data-flow order. Each gets rows in
+proportion to the area of its cells, counted with scan flops, and the bands are 1.08 um
+apart:
+
+========== ================================================== =================
+Band       Cells (by instance name)                            Rows (um)
+========== ================================================== =================
+capture    window, products, window to multiply stage          142.29 to 159.30
+filter     FFE and Volterra multiplies, coefficient copy       58.59 to 141.21
+slice      slicer, prefix and suffix networks, slicer delays   46.71 to 57.51
+gradient   resolution, LMS and gradient chain, their delays    0.54 to 45.63
+========== ================================================== =================
+
+A cell without a usable name (the inverter after a QN, for instance) joins the band that most
+of its small nets reach. The bands are exclusive fences during global placement only, and
+leave a 2.16 um column free along both lane edges for port buffers and lane buffers. Repair,
+the clock tree and legalization add cells that belong to no band, so the fences are removed
+after global placement. Their extents stay in the database as a property, which the
+floorplan check reads.
+
+Pins
+~~~~
+
+Lane pins are on M4, every second track (96 nm). An east pin and its west partner share one
+track, so every ``LANE_east_out`` meets the next tile's ``LANE_west_in`` at the same offset and
+layer, and likewise ``LANE_west_out`` and ``LANE_east_in``. The lanes of one band share their
+tracks bit by bit, so that each lane is centred on its band.
+
+================================ ======== ===== ===========================================
+Pins                             Edge     Layer Position
+================================ ======== ===== ===========================================
+``sample_in``                    north    M5    spread over the width in symbol order
+``decision_out``                 south    M5    spread over the width in symbol order
+``clk``                          west     M4    mid-height
+``test``                         both     M4    just above mid-height
+``hist``, ``wrap``               both     M4    capture band
+``coef``, ``ctrl``               both     M4    filter band
+``prefix``, ``suffix``           both     M4    slice band
+``grad``                         both     M4    gradient band
+``scan``                         both     M4    centre of each segment's stripe
+================================ ======== ===== ===========================================
+
+North and south pins stay at least 0.1 um clear of the M5 straps, and the lane pins keep 1 um
+from the corners.
+
+Port budgets
+~~~~~~~~~~~~
+
+All budgets are in ps at SS, counted from the mean clock arrival at the registers, with
+30 ps of setup and 8 ps of hold uncertainty and 5 % early and late derates. Every input is
+driven by a BUFx2_ASAP7_75t_R and every output carries 2 fF, the block's figures, and every
+hold budget is 0. An input budget is the latest arrival at the pin. An output budget is the
+latest arrival that the tile may deliver, written as an output delay of ``T - 30 - budget``.
+
+================================== ========================== =============================
+Ports                              Budget                     Derivation
+================================== ========================== =============================
+``sample_in``                      arrives 360                block input budget
+``decision_out``                   output delay 380           block output budget
+``hist_west_in``, ``grad_east_in`` arrives 150                registered hop
+``hist``, ``grad`` out              leaves by 150              the neighbour's 150
+``coef``, ``ctrl``, ``test`` in    arrives 560                110 + 15 x 30
+``coef``, ``ctrl``, ``test`` out   leaves by 600              560 + 30 + 10
+``wrap_east_in``                   arrives 600                150 + 15 x 30
+``wrap_west_out``                  leaves by 640              600 + 30 + 10
+``prefix``/``suffix`` lane r in    arrives 110 + 30 (r - f)   f: first lane of the level
+``prefix``/``suffix`` first lane   leaves by 110              own register
+``prefix``/``suffix`` lane r out   leaves by 120 + 30 (r - f) feedthrough of lane r - 1
+``scan_*_in``                      arrives 110 after fall     lockup latch upstream
+``scan_*_out``                     leaves by 110 after fall   through the lockup latch
+================================== ========================== =============================
+
+A network lane reaches the tile that reads it after at most seven feedthroughs
+(110 + 7 x 30 = 320 ps), and ``coef`` and ``ctrl`` reach tile 15 after fifteen (560 ps). The
+wrap lane starts at tile 15's ``hist_east_out`` with its 150 ps and crosses sixteen tiles, so
+the top's wrap register sees about 630 ps plus its own wire.
+
+The BUFx2 model at a feedthrough input adds its own delay into this tile's input net, about
+9 ps, which the neighbour's buffer already pays for at its 2 fF load. We allow 10 ps for it at
+every feedthrough output, so the budget that remains for the tile is 30 ps from pin to pin,
+channel included in the 2 fF.
+
+Feedthroughs
+~~~~~~~~~~~~
+
+Each lane feedthrough is one buffer, fixed next to its input pin and driving the wire across
+the tile. The RTL's BUFx4f in LVT missed by about 17 ps at SS across 45 um, so the flow
+swaps every lane buffer for an SLVT BUFx6f, which leaves about 2 ps of slack at placement.
+A port that also feeds the tile (``coef``, ``ctrl``, ``test`` and the first prefix lane) gets a
+tap buffer next to the pin, so that the port meets only buffers and the port buffering of the
+flow leaves both nets alone. Lane nets and lane buffers are dont_touch.
+
+Power grid
+~~~~~~~~~~
+
+M1 and M2 rails follow every row. VDD and VSS straps on M5 are 0.12 um wide, 0.072 um apart,
+on a 5.4 um pitch starting 1.2 um into the core, and they are the tile's supply pins. The top
+connects to them from M6. M3 and M4 carry no straps, so the lane pins on M4 keep their
+tracks. Signals route on M2 to M5.
+
+Scan
+~~~~
+
+Every DFFHQN is swapped for the SDFH of the same drive after the floorplan. SDFH has only QN,
+so the chains invert at every flop. SE of every scan flop and the test enable of the clock
+gate hang on a tap buffer of ``test_west_in`` (scan_en), and on nothing else.
+
+After global placement the flops are sorted north to south and cut into 32 stripes of equal
+count (83 or 84 flops). Stripe 2k holds the east-going segment k, from ``scan_west_in[k]`` to
+``scan_east_out[k]``, and stripe 2k + 1 the west-going segment, from ``scan_east_in[k]`` to
+``scan_west_out[k]``. Within a stripe the flops are chained as a snake of 2 um columns in the
+direction of travel. Each segment ends in a DLLx1 lockup latch clocked like its last flop,
+then a buffer to the output port. The tile has no synchronizer, but the swap and the
+stitching leave out any flop named like a synchronizer's first stage.
+
+The flow's constraints leave scan_en free, so that shift paths get hold repair. Its paths to
+the registers get five cycles there, because scan_en changes only at the tester's pace. The
+sign-off modes hold it low (func) or high (shift) by case analysis instead.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps about 40 % of the cells to SLVT. The tile has ample slack, so the flow folds
+every SLVT cell back to LVT after the floorplan, and repair takes back only what timing needs
+(1.6 % of the cells at placement, the 25 % limit far off).
+
+Block floorplan
+---------------
+
+The top ``yvetot_eq`` is a long strip. Sixteen placed copies of the hardened tile stand side by
+side in symbol order, each the full height of the core, and the top's own logic sits in a
+region at the west end. Samples come down from the north edge straight into the tiles and
+decisions leave straight out of the south edge, so the only long wires of the top are the
+host port, the scan chains, the clock and the lanes that the tiles pass along themselves.
+
+Outline
+~~~~~~~
+
+We take the tile outline as the tile flow leaves it and build the top around it. The
+figures below were derived with the 7-tap tile (44.496 x 159.84 um). The floorplan script reads the size from the tile's LEF, so a new tile size moves
+everything below without edits.
+
+* The core is exactly one tile tall, 159.84 um (592 rows).
+* A channel of 4.32 um (80 sites) lies west of tile 0, between every two tiles and east of
+  tile 15, 17 in all. The tile pitch is therefore 48.816 um.
+* The top region west of channel 0 is 24.192 um wide.
+* A margin of 2.16 um surrounds the core and carries the stubs from the edge pins to the tile
+  pins.
+
+The core is then 24.192 + 4.32 + 16 x 48.816 = 809.568 um wide, and the die 813.888 x
+164.16 um, which is 4.96:1.
+
+Every tile origin lies on a grid of 0.432 um in x and 2.16 um in y. The first is a multiple of
+the site width (0.054 um) and of the M5 track pitch (0.048 um), the second of the row height
+(0.27 um) and of the M4 track pitch. A tile's M4 and M5 pins then fall on the top's own tracks.
+When the tile width is off that grid, the pitch is rounded up to it and the channels widen by
+less than 0.432 um. Tiles are placed in R0 and FIRM. Each east pin meets its neighbour's west
+pin straight across the channel, on M4.
+
+Channels
+~~~~~~~~
+
+The channels are ordinary rows, cut at the tiles, with a tap at both ends of every row. They
+take the cells that belong to no region:
+
+* the ties of the identity maps and the zero gradient at both ends, one tie per tile pin,
+* the lockup latches of the scan chains, beside tile 0,
+* hold and repair buffers on the lanes,
+* the buffers of the clock tree (below).
+
+A row of a channel keeps 76 free sites after its two taps, so each channel holds about
+660 um2 and all of them about 11,000 um2, far more than the cells above need. We keep the
+channels at the planned width because the feedthrough budget of 30 ps a tile includes the
+channel wire.
+
+Top region
+~~~~~~~~~~
+
+The top region is an inclusive fence, 24.192 x 159.84 um (3,867 um2). Every cell that synthesis
+gives the top, with its scan flops, is a member and must stay inside, while cells added later
+may fill it too. The width comes from the synthesized area at 60% utilization, with the planned
+24.192 um as the least value. Synthesis gives 9,550 cells and 1,554 flops, 1,315 um2 with scan
+flops, so the planned width holds with room to spare: placed, the region is a third full.
+
+The placer is left to arrange the region from its connections. The AHB-Lite port and the write
+side of the FIFOs settle by the west pins, and the banks and the engine against tile 0, at the
+heights of the ``coef`` and ``grad`` pins.
+
+Pin plan
+~~~~~~~~
+
+============================ ====== ======= ==================================================
+Ports                        Edge   Layer   Position
+============================ ====== ======= ==================================================
+``rx_data[18n+j]``           north  M5      straight above ``sample_in[j]`` of tile ``n``
+``dec_data[6n+j]``           south  M5      straight below ``decision_out[j]`` of tile ``n``
+``rx_valid``, ``dec_valid``  north, M5      middle of the top region
+                             south
+``clk``, ``rst_n``           west   M4      mid-height, where the clock trunk starts
+AHB-Lite, ``hclk``,          west   M4      centred at three quarters of the height
+``hresetn``
+``scan_en``, ``test_mode``,  west   M4      centred at a quarter of the height
+``scan_in``, ``scan_out``
+============================ ====== ======= ==================================================
+
+West pins are 0.48 um apart (10 M4 tracks). Samples and decisions go straight to the tiles
+without port buffers, because a buffer would have to sit in a channel up to 20 um away. Every
+other port gets a buffer next to its pin.
+
+Scan
+~~~~
+
+Every flop of the top becomes a scan flop, except the first stage of each synchronizer, as in
+the tile. The top's flops join the 16 chains ahead of tile 0. Chain ``c`` runs from
+``scan_in[c]`` through stripe ``c`` of the top's flops, counted from the north, to
+``scan_west_in[c]`` of tile 0, which sits at the height of that stripe. Within a stripe the
+``hclk`` flops come first. A lockup latch closes each clock domain of a stripe, so a chain
+changes clock only through a latch.
+
+Power grid
+~~~~~~~~~~
+
+========= ======== ========= ============ ==================================================
+Layer     Width    Pitch     Direction    Use
+========= ======== ========= ============ ==================================================
+M1, M2    0.018    0.54      horizontal   rails of the channel and region rows
+M5        0.12     2.16      vertical     straps over the rows only
+M6        0.288    5.4       horizontal   over the whole core, crossing the tiles' M5 pins
+M7        0.544    10.8      vertical     over the whole core
+M8        1.6      8.64      horizontal   over the whole core
+M9        1.6      8.64      vertical     over the whole core, supply pins
+========= ======== ========= ============ ==================================================
+
+Widths and pitches are in um. VDD and VSS alternate at half the pitch. The tiles bring their
+supply to M5 straps, and the top joins them from its M6 straps. The M6 to M7 vias have a cut
+pitch of 0.078 um and the M8 to M9 vias one of 0.114 um, because the default via arrays break
+the spacing of the deck there. The platform gives M8 and M9 no resistance, so the flow sets
+8.4e-3 and 8.9e-3 ohm/um, as in the extraction rules.
+
+Every supply pin must be on its net, and both nets must pass the grid check after placement.
+The flow stops on either.
+
+Bump-site feed points
+~~~~~~~~~~~~~~~~~~~~~
+
+The static drop of the top, 2.0% of the supply, is analysed with the supply fed at bump sites
+and not over every M9 strap. We take bumps every 25 um along three rows 50 um apart, VDD and
+VSS alternating along a row, so each rail sits on a 50 um pitch in both directions. The rows
+are centred on the die, and the bump columns start 20.25 um from the west edge.
+
+A pad is 16 um wide. Each pad feeds the M9 straps of its own net whose centre lies under it,
+at four points 4 um apart along each strap. With straps of one net every 8.64 um, each pad
+covers one or two of them. The grid script writes the points in the form that the sign-off
+configuration takes, in ``power_sources.toml`` beside the grid database. The present outline
+has 48 VDD and 48 VSS bumps, with 348 and 360 feed points.
+
+Clock plan
+~~~~~~~~~~
+
+``clk`` enters on the west edge at mid-height. Each tile takes ``clk`` on its own west edge
+at mid-height, so the sixteen tile pins lie on one line, one tile pitch apart, each 2.16 um
+east of the centre of its channel. The tree is built from LVT buffers (``BUFx12f``) fixed in
+the channels at clock height, on double-width, double-spaced M6 and M7:
+
+* The trunk runs from the pin along the middle of the block to channel 8, with a repeater in
+  channels 0, 2, 4 and 6. It is common to every sink.
+* The buffer in channel 8 drives channels 4 and 12, four pitches away on both sides. These
+  drive channels 2, 6, 10 and 14, two pitches away, and those drive the odd channels, one pitch
+  away. Every branch above the leaves is therefore as long as its partner.
+* The leaf in channel ``2k+1`` drives tiles ``2k`` and ``2k+1``, whose pins lie ``p - 2.16``
+  and 2.16 um away for a tile pitch ``p``. The leaf net is drawn as a T whose stem runs west to
+  the middle of tile ``2k``, so each pin is ``p - 2.16`` um of wire from the leaf.
+* The top's own tree hangs from the leaf that feeds tile 0, through a root buffer in channel 0,
+  one pitch from that leaf. The tree builder then balances the top's registers to the
+  insertion delay inside the tiles.
+
+After the buffer in channel 8, every tile pin sees the same three buffers and the same wire,
+``8p - 2.16`` um, so the match holds at every corner and not only at SS. The budget from the
+block pin to a tile pin is 250 ps. ``hclk`` clocks only the top region and gets a small tree of
+its own from the tree builder.
+
+The plan is written in ``flow/yvetot_eq/clock.tcl``. It has run once on a stand-in tile, for
+its commands only, and the T routes of the leaves are not yet drawn. It needs the tile's views
+from after its clock tree, because the placed tile still shows all its flops on its clock pin.
+
+Constraints
+~~~~~~~~~~~
+
+Each mode has its own SDC, and the flow reads a third one. The mode files differ as follows.
+
+================== ======================== ========================
+Item               ``func``                 ``shift``
+================== ======================== ========================
+``clk``, ``hclk``  903.5 ps, 2500 ps        5000 ps both
+``scan_en``        0 by case analysis       1 by case analysis
+``test_mode``      0 by case analysis       1 by case analysis
+crossing bound     903.5 ps                 5000 ps
+``scan_out``       200 ps outside           1000 ps outside
+================== ======================== ========================
+
+The port budgets of the specification hold in ``func``. The scan ports take the sample budget
+there, except ``scan_out``, which leaves a lockup latch half a cycle late. The clocks are
+asynchronous in both modes. Each crossing is bounded with ``set_max_delay
+-ignore_clock_latency`` and has no hold check, and ``hresetn``, whose input delay already
+takes 1250 ps of ``hclk``, gets one ``clk`` period on top of it into ``clk``.
+
+The tile timing models carry no logic function, so a constant does not pass a tile
+feedthrough. Both mode files therefore set the constant on every tile pin that carries one:
+``test_west_in`` of every tile, and the prefix and suffix lanes that reach a tile from the
+identity maps at the two ends through feedthroughs alone. Without that, those pins would be
+unconstrained endpoints.
+
+The flow reads the ``func`` file with ``scan_en`` and ``test_mode`` left free, so that shift
+paths get hold repair as well. Both inputs switch only in test, so their paths are held to the
+shift period there.
