@@ -14,6 +14,8 @@ tile placement 1           74f0169   placement      -1051     -1,208,466 0.1    
 tile sweep                 c1f036c   synthesis      n/a       n/a        n/a     n/a    n/a   2,726-3,476 sweep
 tile placement 2 (T = 7)   c1f036c   placement      0.0       0          0.2     n/a    n/a   3,243       placement
 top placement (T = 7)      c1f036c   placement      +17.2     0          +15.5   n/a    n/a   1,696 own   placement
+tile placement 3 (T = 8)   6bd1338   placement      +0.1      0          +1.6    n/a    n/a   3,638       placement
+top placement 2 (T = 8)    6bd1338   placement      +18.2     0          +15.5   n/a    n/a   130,125     placement
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The records:

@@ -62,5 +62,27 @@ clock path inside the tile without a tree, so arrivals from tile outputs read ab
 early. Every tile-sourced path still has 294 ps or more, so the conclusion holds, but it is
 estimated until the tile has its own tree.
 
-Not checked in these runs: routing, hold with real clock trees, IR drop, and the tile at
-8 taps (the next run).
+Eight taps
+----------
+
+With FFE_TAPS set to 8 and the outline derived again (47.52 x 168.48 um), the tile and the
+top were run once more, unchanged otherwise:
+
+================================ ================== ==================
+Figure                           Tile               Top
+================================ ================== ==================
+Setup WNS / TNS, SS              +0.1 ps / 0 ps     +18.2 ps / 0 ps
+Hold WNS, FF, ideal clocks       +1.6 ps            +15.5 ps
+Cells                            28,986             31,333 instances
+SLVT share                       1.5%               n/a
+Core utilization                 46.8%              n/a
+Outline                          47.52 x 168.48 um  862.3 x 172.8 um (4.99:1)
+================================ ================== ==================
+
+The tile's own check found 32 chain segments of 89 to 90 flops, each ending in a lockup
+latch, every SE pin on test_west_in, 615 east and west pin pairs at equal offsets, and
+signals on M2 to M5. signoff run --early on the placed tile passed lock, placement, sdc,
+constrained and exceptions. The top's check passed with 1,637 top scan flops on the chains.
+The top's area figure includes the sixteen tiles.
+
+Not checked in these runs: routing, hold with real clock trees, IR drop.

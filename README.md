@@ -9,6 +9,8 @@ adaptation engine.
 
 ![Placed block, sixteen tiles and the top region at the west end](doc/images/yvetot_eq_placed.png)
 
+The placed tile is in [doc/images/yvetot_tile_placed.png](doc/images/yvetot_tile_placed.png).
+
 The design is specified in [doc/plan.rst](doc/plan.rst) (datapath, pipeline, adaptation,
 resets, floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers, collisions).
 The review of the plan and the tests that cover each finding are in
@@ -38,12 +40,29 @@ Figures come from the runs named, on the commit given in [runs/index.rst](runs/i
 |---|---|---|---|
 | Decisions per cycle | 48 | 48 | signoff bench, workload |
 | Adaptation loop | at most 66 cycles | 37 | signoff bench, workload |
-| Tile cells (plan: nearest 27,000) | about 27,000 | 27,016 synthesized | tile sweep |
-| Tile placed WNS, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps | see runs | tile placement |
-| Top placed WNS, tile as a placed abstract | no worse than -45 ps | see runs | top placement |
-| Tile utilization | 53% final | see runs | tile placement |
-| SLVT share | at most 25% | see runs | tile placement |
-| Outline | about 5:1 | see runs | top placement |
+| Tile cells (plan: nearest 27,000) | about 27,000 | 27,016 synthesized, 28,986 placed | tile sweep, tile placement 3 |
+| Tile placed WNS, SS, 5% OCV, 30 ps uncertainty | no worse than -45 ps | +0.1 ps, TNS 0 | tile placement 3 |
+| Top placed WNS, tile as a placed abstract | no worse than -45 ps | +18.2 ps, TNS 0 | top placement 2 |
+| Hold at FF, ideal clocks (top) | not negative | +15.5 ps | top placement 2 |
+| Tile utilization | 53% final | 46.8% placed | tile placement 3 |
+| SLVT share (tile) | at most 25% | 1.5% | tile placement 3 |
+| Outline | about 5:1 | 862.3 x 172.8 um die, 4.99:1 | top placement 2 |
+| Mutants | 26 of 30 and 14 of 20 | pass, one survivor | signoff mutants |
+
+Every figure in this table comes from runs on commit 6bd1338 or its RTL (see runs/index.rst).
+Sign-off proper (routing, parasitics, every mode and corner) has not been run, so none of these
+is a sign-off figure.
+
+Known weaknesses:
+
+- One mutant survives: the test_mode bypass of the hresetn copy in the crossing control,
+  stuck at 0. No bench run drives test_mode.
+- The tile's flow SDC gives scan_en a multicycle of 5 cycles in the flow only, with no
+  proof or assertion yet. The sign-off modes hold scan_en by case analysis instead.
+- The top is timed with a tile abstract that has no clock tree, so arrivals from tile outputs
+  read about 150 ps early. Every such path had 294 ps or more of slack.
+- CI runs the tile and top flows through placement and the mutants, so it takes over an hour,
+  well beyond the 20-minute aim.
 
 ## Using the repository
 
