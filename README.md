@@ -27,9 +27,9 @@ trees, routing, GDS and the whole sign-off run are the next work.
 | Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done |
 | Testbench, 11 runs, passes on the RTL under `signoff` | done |
 | Four-state check, floorplan and scan check, each seen to fail on a bad input | done |
-| Tile and top placed, slow-corner WNS within -45 ps | see the table below |
-| Mutants | open (see `tb/pending`) |
-| Scan chains stitched and flushed in simulation, clock trees, routing, GDS, sign-off | open |
+| Tile and top placed, slow-corner WNS within -45 ps | done (table below) |
+| Mutants (in CI) | pass, one survivor listed below |
+| Scan chains stitched at placement; flush and capture simulation, clock trees, routing, GDS, sign-off | open |
 | Tile Liberty correlation, flat timing, coverage, RTL freeze | open |
 
 ## Targets and results
