@@ -144,8 +144,7 @@ set_output_delay {*}$outside -min 0.0 $scan_outputs
 # FLOW ONLY
 
 if {$tile_mode eq "flow"} {
-    # scan_en is left free here so that shift paths get hold repair, but it only moves between
-    # shift and capture at the tester's pace, so its paths to the registers get five cycles.
-    set_multicycle_path -setup 5 -from [tile_ports test_west_in] -to [all_registers]
-    set_multicycle_path -hold 4 -from [tile_ports test_west_in] -to [all_registers]
+    # scan_en is left free here so that shift paths get hold repair. It only has to settle within
+    # one shift period, so its paths to the registers are bounded by 5 ns, not the functional clock.
+    set_max_delay 5000 -from [tile_ports test_west_in] -to [all_registers]
 }

@@ -85,4 +85,9 @@ signals on M2 to M5. signoff run --early on the placed tile passed lock, placeme
 constrained and exceptions. The top's check passed with 1,637 top scan flops on the chains.
 The top's area figure includes the sixteen tiles.
 
+The flow constraints first gave ``scan_en`` a multicycle of five cycles, which had no proof.
+They now bound its paths by 5 ns with ``set_max_delay`` instead, and the tile was placed again
+from its floorplan: the same figures (+0.1 ps, TNS 0, 46.8%, SLVT 1.5%) and a passing check.
+The top was not run again after that change.
+
 Not checked in these runs: routing, hold with real clock trees, IR drop.
