@@ -61,6 +61,11 @@ Known weaknesses:
   proof or assertion yet. The sign-off modes hold scan_en by case analysis instead.
 - The top is timed with a tile abstract that has no clock tree, so arrivals from tile outputs
   read about 150 ps early. Every such path had 294 ps or more of slack.
+- Three flops of the tile's product clamp (`saturated[7]` of lag 0) are held by a tie cell, since a
+  square is never negative; sign-off's structure and constrained checks may object.
+- The placed tile's `scan_en` net is a chain of about 30 buffers (about 1.3 ns at SS), not a
+  tree; it needs a real tree before the clock-tree stage.
+- Only the pin-pair failure of the tile flow's checks has a planted bad case.
 - CI runs the tile and top flows through placement and the mutants, so it takes over an hour,
   well beyond the 20-minute aim.
 
