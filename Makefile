@@ -47,27 +47,40 @@ TILE_RTL := $(sort $(wildcard rtl/yvetot_tile*.v)) rtl/yvetot_clock_gate.v \
             rtl/yvetot_lane_buffer.v rtl/yvetot_config.vh
 TILE_SDC := constraints/yvetot_tile.sdc
 TILE_LIB := $(sort $(wildcard flow/lib/*.tcl))
-TILE_SETTINGS := $(TILE_CONFIG) flow/yvetot_tile/setup.tcl $(TILE_LIB)
+TILE_SETTINGS := flow/yvetot_tile/setup.tcl $(TILE_LIB)
 TILE_FLOORPLAN_TCL := flow/yvetot_tile/pre_floorplan.tcl flow/yvetot_tile/floorplan.tcl \
                       flow/yvetot_tile/post_floorplan.tcl flow/yvetot_tile/pdn.tcl \
                       flow/yvetot_tile/post_pdn.tcl
 TILE_PLACE_TCL := flow/yvetot_tile/post_global_place.tcl flow/yvetot_tile/post_resize.tcl \
                   flow/yvetot_tile/post_detail_place.tcl
+TILE_CTS_TCL := flow/yvetot_tile/clock.tcl flow/yvetot_tile/post_cts.tcl
 
-# The synthesis stamp takes the config only up to its floorplan section.
+# Each stamp takes the config's own sections: synthesis up to the floorplan, floorplan and
+# placement up to the clock tree, and the clock tree the rest.
+config-section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TILE_CONFIG)
 $(eval $(call content-stamp,$(TILE_STAMPS)/synth.sha,\
     $(call hash-files,$(TILE_RTL)); sed -n '/^# FLOORPLAN/q;p' $(TILE_CONFIG); \
     $(call hash-words,$(TILE_DONT_USE) $(THREADS))))
 $(eval $(call content-stamp,$(TILE_STAMPS)/floorplan.sha,\
     cat $(TILE_STAMPS)/synth.sha; \
+    $(call config-section,FLOORPLAN,CLOCK TREE); \
     $(call hash-files,$(TILE_SDC) $(TILE_SETTINGS) $(TILE_FLOORPLAN_TCL)); \
     $(call hash-words,$(TILE_DONT_USE_LATER))))
 $(eval $(call content-stamp,$(TILE_STAMPS)/place.sha,\
     cat $(TILE_STAMPS)/floorplan.sha; \
     $(call hash-files,$(TILE_PLACE_TCL))))
 
+$(eval $(call content-stamp,$(TILE_STAMPS)/cts.sha,\
+    cat $(TILE_STAMPS)/place.sha; \
+    $(call config-section,CLOCK TREE,END); \
+    $(call hash-files,$(TILE_CTS_TCL))))
+$(eval $(call content-stamp,$(TILE_STAMPS)/route.sha,\
+    cat $(TILE_STAMPS)/cts.sha))
+
 $(TILE_STAMPS)/floorplan.sha: $(TILE_STAMPS)/synth.sha
 $(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/floorplan.sha
+$(TILE_STAMPS)/cts.sha: $(TILE_STAMPS)/place.sha
+$(TILE_STAMPS)/route.sha: $(TILE_STAMPS)/cts.sha
 
 $(TILE_RESULTS)/1_synth.odb: $(TILE_STAMPS)/synth.sha
 	$(TILE_ORFS_SYNTH) do-yosys-canonicalize do-yosys do-1_synth
@@ -82,6 +95,16 @@ $(TILE_RESULTS)/2_floorplan.odb: $(TILE_STAMPS)/floorplan.sha | $(TILE_RESULTS)/
 
 $(TILE_RESULTS)/3_place.odb: $(TILE_STAMPS)/place.sha | $(TILE_RESULTS)/2_floorplan.odb
 	$(TILE_ORFS) do-place
+
+$(TILE_RESULTS)/4_cts.odb: $(TILE_STAMPS)/cts.sha | $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) do-cts
+
+$(TILE_RESULTS)/5_route.odb: $(TILE_STAMPS)/route.sha | $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) do-route
+
+$(TILE_RESULTS)/6_final.odb: $(TILE_RESULTS)/5_route.odb
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
 
 # FFE_TAPS SWEEP
 
@@ -100,10 +123,13 @@ $(TILE_WORK)/taps/%/size.txt: $(TILE_STAMPS)/synth.sha
 sweep-tile: $(foreach taps,$(TILE_SWEEP),$(TILE_WORK)/taps/$(taps)/size.txt)
 	@for taps in $(TILE_SWEEP); do echo "FFE_TAPS = $$taps"; grep -E "^(cells|logic|flip|SLVT|area|snapped)" $(TILE_WORK)/taps/$$taps/size.txt; done
 
-.PHONY: synth-tile floorplan-tile place-tile early-tile check-tile test-check-tile ci-tile sweep-tile report-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile early-tile check-tile test-check-tile ci-tile sweep-tile report-tile
 synth-tile: $(TILE_RESULTS)/1_synth.odb
 floorplan-tile: $(TILE_RESULTS)/2_floorplan.odb
 place-tile: $(TILE_RESULTS)/3_place.odb
+cts-tile: $(TILE_RESULTS)/4_cts.odb
+route-tile: $(TILE_RESULTS)/5_route.odb
+final-tile: $(TILE_RESULTS)/6_final.odb
 
 early-tile: $(TILE_RESULTS)/3_place.odb
 	signoff run signoff/yvetot_tile.toml --early $<
@@ -135,6 +161,12 @@ ci-tile: place-tile
 
 -include flow/yvetot_eq/rules.mk
 
+# OWN CHECKS
+
+-include checks/rules.mk
+-include checks/layout.mk
+-include tests/scan/rules.mk
+
 .PHONY: help
 help:
 	@echo "Tile: synth-tile floorplan-tile place-tile early-tile check-tile test-check-tile ci-tile report-tile sweep-tile"
@@ -157,12 +189,10 @@ test-xcheck:
 	@echo "xcheck rejects tests/cases/xcheck_unreset_valid.v as it should"
 
 # Each step runs even when an earlier one fails, and the summary line counts them.
-CI_STEPS := function xcheck test-xcheck ci-tile early-tile place-top check-top early-top
-
-ci:
+define run-steps
 	@mkdir -p build
 	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
@@ -170,3 +200,27 @@ ci:
 	echo "failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
+
+CI_STEPS := function xcheck test-xcheck ci-tile early-tile place-top check-top early-top
+
+ci:
+	$(call run-steps,$(CI_STEPS))
+
+# SIGN-OFF
+
+# Both levels from a clean checkout to GDS, the sign-off command on each, and the project's
+# own scripts. A level's run empties its own folder only.
+.PHONY: signoff signoff-tile signoff-top
+
+signoff-tile: final-tile
+	signoff run signoff/yvetot_tile.toml -j $(THREADS) --out build/signoff/yvetot_tile
+
+signoff-top: final-top
+	signoff run signoff/yvetot_eq.toml -j $(THREADS) --out build/signoff/yvetot_eq
+
+SIGNOFF_STEPS := signoff-tile signoff-top xcheck scan-tile scan-top flat-timing correlation \
+                 clocks check-layout
+
+signoff:
+	$(call run-steps,$(SIGNOFF_STEPS))

@@ -75,7 +75,8 @@
       "+test=extremes",
       "+test=review",
       "+test=phases",
-      "+test=phases +hphase_ps=2100"
+      "+test=phases +hphase_ps=2100",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",

@@ -165,6 +165,16 @@ The minimum low times are 32 ``clk`` and 8 ``hclk`` cycles for ``rst_n``, and 8 
 and 8 ``clk`` cycles for ``hresetn``. When ``rst_n`` rises with setup before a ``clk`` edge,
 the first beat taken is the one sampled two edges after that edge.
 
+With ``test_mode`` high the reset synchronizers are bypassed, so that scan controls both
+resets directly:
+
+* The compute domain leaves reset as ``rst_n`` rises, and the first beat taken is the one
+  sampled one edge after the rise.
+* The subordinate's hold on ``rst_n`` ends with ``rst_n`` itself. A transfer that starts as
+  ``rst_n`` rises gets OKAY and executes.
+* ``hresetn`` holds the compute side at once. A command that has not crossed into ``clk``
+  (two ``clk`` edges after it enters the FIFO) when ``hresetn`` falls never executes.
+
 Tile pins
 ---------
 

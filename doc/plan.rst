@@ -347,8 +347,7 @@ Tile floorplan
 
 ``yvetot_tile`` is hardened once and placed sixteen times, west to east, as full-height strips
 of the block. These notes give the numbers that the tile flow implements and how we derived
-them. The derivation below was first made at 7 taps, and the last row of the outline table
-gives the 8-tap outline that the flow now uses.
+them.
 
 Size
 ~~~~
@@ -377,10 +376,11 @@ Outline
 ~~~~~~~
 
 Area with scan counts every plain flip-flop at the area of its scan twin (SDFH for DFFHQN, of
-the same drive). We take 16 % for repair, the clock tree and hold buffers, and a final
-utilization of 53 % of the core::
+the same drive). Repair, the clock tree, hold buffers and antenna repair then add a share of
+that area, which the first routed tile measured: 3,768 um2 of cells over 3,537 um2 with
+scan, a factor of 1.065, taken as 1.07. The final utilization is 53 % of the core::
 
-    core area   = 1.16 * area with scan / 0.53
+    core area   = 1.07 * area with scan / 0.53
     block width = 16 * (w + 4.32) + 24 = 5 * h
     core        = (w - 2 * 0.54) * (h - 2 * 0.54)
 
@@ -393,19 +393,19 @@ tile origin of the block lands on the site and M5 track grids.
 ======================== ==========================
 Quantity                 Value
 ======================== ==========================
-Area with scan           3,148.8 um2
-Core area needed         6,892 um2
-Exact solution           44.32 x 160.45 um
-Tile outline             44.496 x 159.840 um
-Core                     43.416 x 158.760 um, 588 rows
-Block outline            805.1 x 159.8 um (5.04 : 1)
-Final utilization        53.0 %
-At 8 taps                47.520 x 168.480 um
+Area with scan           3,536.6 um2
+Core area needed         7,140 um2
+Exact solution           45.15 x 163.10 um
+Tile outline             44.928 x 164.160 um
+Core                     43.848 x 163.080 um, 604 rows
+Block outline            812.0 x 164.2 um (4.95 : 1)
+Final utilization        53.0 % (52.6 % routed)
 ======================== ==========================
 
-The first estimate of 41.5 x 151 um was for a larger cell area per tile than the RTL now
-gives. ``make synth-tile`` prints the derivation again from every new netlist, and the
-outline in the tile configuration must follow it when the RTL or ``FFE_TAPS`` changes.
+The first routed tile used 47.520 x 168.480 um, derived with a factor of 1.16, and came out
+at 48 % utilization, so the outline was derived again from its measured area. ``make
+synth-tile`` prints the derivation from every new netlist, and the outline in the tile
+configuration must follow it when the RTL or ``FFE_TAPS`` changes.
 
 The core sits 0.54 um inside the die on every side. No cell is placed in that ring, so the
 lane pins on M4 and the edge pins on M5 have room to leave the edge.
@@ -551,19 +551,19 @@ host port, the scan chains, the clock and the lanes that the tiles pass along th
 Outline
 ~~~~~~~
 
-We take the tile outline as the tile flow leaves it and build the top around it. The
-figures below were derived with the 7-tap tile (44.496 x 159.84 um). The floorplan script reads the size from the tile's LEF, so a new tile size moves
+We take the tile outline as the tile flow leaves it (44.928 x 164.16 um) and build the top
+around it. The floorplan script reads the size from the tile's LEF, so a new tile size moves
 everything below without edits.
 
-* The core is exactly one tile tall, 159.84 um (592 rows).
+* The core is exactly one tile tall, 164.16 um (608 rows).
 * A channel of 4.32 um (80 sites) lies west of tile 0, between every two tiles and east of
-  tile 15, 17 in all. The tile pitch is therefore 48.816 um.
+  tile 15, 17 in all. The tile pitch is therefore 49.248 um.
 * The top region west of channel 0 is 24.192 um wide.
 * A margin of 2.16 um surrounds the core and carries the stubs from the edge pins to the tile
   pins.
 
-The core is then 24.192 + 4.32 + 16 x 48.816 = 809.568 um wide, and the die 813.888 x
-164.16 um, which is 4.96:1.
+The core is then 24.192 + 4.32 + 16 x 49.248 = 816.48 um wide, and the die 820.8 x
+168.48 um, which is 4.87:1.
 
 Every tile origin lies on a grid of 0.432 um in x and 2.16 um in y. The first is a multiple of
 the site width (0.054 um) and of the M5 track pitch (0.048 um), the second of the row height
@@ -591,7 +591,7 @@ channel wire.
 Top region
 ~~~~~~~~~~
 
-The top region is an inclusive fence, 24.192 x 159.84 um (3,867 um2). Every cell that synthesis
+The top region is an inclusive fence, 24.192 x 164.16 um (3,971 um2). Every cell that synthesis
 gives the top, with its scan flops, is a member and must stay inside, while cells added later
 may fill it too. The width comes from the synthesized area at 60% utilization, with the planned
 24.192 um as the least value. Synthesis gives 9,550 cells and 1,554 flops, 1,315 um2 with scan

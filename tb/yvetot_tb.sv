@@ -66,6 +66,7 @@ module yvetot_tb;
     real hclk_stretch;
     logic clk, hclk;
     logic rst_n, hresetn;
+    logic model_rst_n;   // rst_n as the models see it
     realtime rst_fall_time, rst_rise_time;
 
     // DUT PORTS
@@ -88,6 +89,7 @@ module yvetot_tb;
     wire          hresp;
     wire  [31:0]  hrdata;
     wire  [15:0]  scan_out;
+    logic         test_mode;
 
     assign hready = hreadyout;
 
@@ -114,7 +116,7 @@ module yvetot_tb;
         .hresp     (hresp),
         .hrdata    (hrdata),
         .scan_en   (1'b0),
-        .test_mode (1'b0),
+        .test_mode (test_mode),
         .scan_in   (16'h0000),
         .scan_out  (scan_out)
     );
@@ -143,7 +145,7 @@ module yvetot_tb;
 
     yvetot_model reference (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (model_rst_n),
         .rx_data    (rx_data),
         .rx_valid   (rx_valid),
         .dec_data   (model_data),
@@ -161,7 +163,7 @@ module yvetot_tb;
 
     yvetot_model unperturbed (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .rst_n      (model_rst_n),
         .rx_data    (quiet_data),
         .rx_valid   (rx_valid),
         .dec_data   (quiet_dec),
@@ -593,11 +595,12 @@ module yvetot_tb;
     endtask
 
     function automatic int reset_class(input realtime t_addr, input realtime t_done);
-        realtime settle, recover;
+        realtime settle, recover, copy;
         settle = 3.0 * hclk_period;
         recover = 16.0 * hclk_period;
+        copy = test_mode ? 0.0 : hclk_period;   // test mode has no copy of rst_n in hclk
         if (rst_fall_time > t_addr - settle && rst_fall_time <= t_done) return CLASS_EITHER_LOST;
-        if (rst_fall_time <= t_addr - settle && (rst_rise_time < rst_fall_time || rst_rise_time > t_addr - hclk_period))
+        if (rst_fall_time <= t_addr - settle && (rst_rise_time < rst_fall_time || rst_rise_time > t_addr - copy))
             return CLASS_MUST_ERROR;
         if (rst_rise_time >= t_addr - recover) return CLASS_EITHER;
         return CLASS_NORMAL;
@@ -793,14 +796,27 @@ module yvetot_tb;
 
     // RESETS
 
-    // rst_n low for at least the given number of clk periods, released a half period before an edge
-    task automatic pulse_rst_n(input int cycles);
+    task automatic assert_rst_n();
         rst_n = 1'b0;
+        model_rst_n = 1'b0;
         rst_fall_time = $realtime;
-        #(cycles * clk_period);
-        @(negedge clk);
+    endtask
+
+    // In test mode the compute reset ends with rst_n, two edges before the synchronizer would
+    // release it. The models always synchronize, so they are released two cycles earlier.
+    task automatic release_rst_n();
+        model_rst_n = 1'b1;
+        if (test_mode) cwait(2);
         rst_n = 1'b1;
         rst_rise_time = $realtime;
+    endtask
+
+    // rst_n low for at least the given number of clk periods, released a half period before an edge
+    task automatic pulse_rst_n(input int cycles);
+        assert_rst_n();
+        #(cycles * clk_period);
+        @(negedge clk);
+        release_rst_n();
     endtask
 
     task automatic pulse_hresetn(input int cycles);
@@ -821,7 +837,7 @@ module yvetot_tb;
         host_write = 1'b0;
         host_addr = 12'h000;
         host_wdata = 32'h0;
-        rst_n = 1'b0;
+        assert_rst_n();
         hresetn = 1'b0;
         rst_fall_time = 0.0;
         rst_rise_time = -1.0;
@@ -833,8 +849,7 @@ module yvetot_tb;
         hresetn = 1'b1;
         host_check_on = 1'b1;
         @(negedge clk);
-        rst_n = 1'b1;
-        rst_rise_time = $realtime;
+        release_rst_n();
         settle_host();
     endtask
 
@@ -1228,6 +1243,19 @@ module yvetot_tb;
         recover_host();
         expect_compute_reset_state(1'b0);
         passed("rst_n_during_read");
+
+        // rst_n whose copy in hclk arrives on the edge that takes a transfer
+        @(negedge hclk);
+        fork
+            access(1'b1, REG_TARGET, 32'h0000_0F0F, EXPECT_ERROR, DATA_EXACT, outcome, data);
+            begin
+                #(0.3);
+                pulse_rst_n(32);
+            end
+        join
+        recover_host();
+        expect_compute_reset_state(1'b0);
+        passed("rst_n_copy_at_address_phase");
     endtask
 
     // MINIMUM RESETS AND SWEEPS
@@ -1591,6 +1619,88 @@ module yvetot_tb;
         passed("late_swap_refused");
     endtask
 
+    // TEST MODE
+
+    // test_mode is high for the whole run, from before the first reset. Only the resets differ
+    // from functional use, since each one reaches the compute reset and the other domain
+    // without a synchronizer.
+    task automatic run_test_mode();
+        int values [N];
+        int outcome;
+        logic [31:0] data, old_value, value, when;
+        logic model_err;
+        logic [31:0] model_value;
+
+        expect_compute_reset_state(1'b1);
+        gentle_set(values);
+        write_shadow(values);
+        write_reg(REG_ADAPT, 32'h0000_0C01);
+        run_schedule(DO_SWAP | DO_APPLY);
+        cwait(200);
+        adapt(1'b0, 12, DO_SNAP);
+        read_bank(REG_SNAP);
+        passed("adapt_and_swap");
+
+        // rst_n: ERROR while it is low. The transfer that follows at once is taken, where the
+        // copy of rst_n in hclk would still refuse it.
+        fork
+            pulse_rst_n(40);
+            begin
+                cwait(2);
+                access(1'b1, REG_TARGET, 32'h0000_0ABC, EXPECT_ERROR, DATA_EXACT, outcome, data);
+                access(1'b0, REG_ADAPT, 32'h0, EXPECT_ERROR, DATA_EXACT, outcome, data);
+            end
+        join
+        access(1'b1, REG_TARGET, 32'h0000_0DEF, EXPECT_OKAY, DATA_EXACT, outcome, data);
+        expect_reg(REG_TARGET, 32'h0000_0DEF);
+        write_reg(REG_TARGET, 32'h0);
+        expect_compute_reset_state(1'b1);
+        passed("rst_n_direct");
+
+        // hresetn in each hclk cycle of a write. The compute side holds as soon as hresetn
+        // falls, and a command needs two clk edges to cross the FIFO, so the write pushed half
+        // an hclk cycle before hresetn falls (k = 2) is dropped. At k = 0 and 1 it is never pushed.
+        for (int k = 0; k < 5; k++) begin
+            old_value = 32'h0002_0000 + 32'(k);
+            value = 32'h0003_0000 + 32'(k);
+            write_reg(REG_TARGET, old_value);
+            @(negedge hclk);
+            fork
+                access(1'b1, REG_TARGET, value, EXPECT_ANY, DATA_EXACT, outcome, data);
+                begin
+                    hwait(k);
+                    pulse_hresetn(8);
+                end
+            join
+            if (outcome != ABANDONED) fail("write not abandoned by hresetn");
+            access(1'b0, REG_TARGET, 32'h0, EXPECT_OKAY, DATA_ANY, outcome, data, WORD, NONSEQ, 1'b1);
+            if (data === value) begin
+                if (k <= 2) fail($sformatf("write executed although hresetn fell in hclk cycle %0d", k));
+                model_execute(1'b1, REG_TARGET, value, model_err, model_value);
+            end else if (data !== old_value) begin
+                fail($sformatf("TARGET %h after hresetn, neither %h nor %h", data, old_value, value));
+            end
+            expect_reg(REG_TARGET, data);
+            $display("  hresetn in hclk cycle %0d of a write: %s", k, data === value ? "executed" : "dropped");
+        end
+        passed("hresetn_direct");
+
+        // both resets together at their minimum, from adaptation with a request armed
+        gentle_set(values);
+        write_shadow(values);
+        write_reg(REG_ADAPT, 32'h0000_0B01);
+        run_schedule(DO_SWAP | DO_APPLY);
+        schedule(DO_SNAP, 400, when);
+        fork
+            pulse_rst_n(32);
+            pulse_hresetn(8);
+        join
+        recover_host();
+        expect_compute_reset_state(1'b1);
+        cwait(100);
+        passed("both_resets");
+    endtask
+
     // SAME SCHEDULE AT SEVERAL HCLK PHASES
 
     task automatic run_phases();
@@ -1659,7 +1769,9 @@ module yvetot_tb;
         quiet_data = '0;
         host_valid = 1'b0;
         rst_n = 1'b0;
+        model_rst_n = 1'b0;
         hresetn = 1'b0;
+        test_mode = 1'b0;
         rst_fall_time = 0.0;
         rst_rise_time = -1.0;
         bus_idle();
@@ -1683,6 +1795,7 @@ module yvetot_tb;
         $display("TEST %s seed %0d, clk %0.4f ns, hclk phase %0.3f ns, FFE_TAPS %0d", test_name, seed,
                  clk_period, hclk_phase, T);
 
+        test_mode = test_name == "test_mode";
         start_up();
         case (test_name)
             "workload":  run_workload();
@@ -1693,6 +1806,7 @@ module yvetot_tb;
             "extremes":  run_extremes();
             "review":    run_review();
             "phases":    run_phases();
+            "test_mode": run_test_mode();
             default:     fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();

@@ -43,8 +43,8 @@ export SETUP_SLACK_MARGIN = 0
 # FLOORPLAN
 
 # Outline, margins and rows as derived in the physical notes.
-export TILE_WIDTH = 47.52
-export TILE_HEIGHT = 168.48
+export TILE_WIDTH = 44.928
+export TILE_HEIGHT = 164.16
 export TILE_MARGIN_X = 0.54
 export TILE_MARGIN_Y = 0.54
 export DIE_AREA = 0 0 $(TILE_WIDTH) $(TILE_HEIGHT)
@@ -80,3 +80,4 @@ export TILE_SDC_FILE = $(SDC_FILE)
 export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl

@@ -19,7 +19,7 @@ namespace eval tile {
     variable channel 4.32
     variable top_width 24.0
     variable aspect 5.0
-    variable growth 1.16                   ;# synthesized area with scan to routed area
+    variable growth 1.07                   ;# synthesized area with scan to routed area
     variable final_utilization 0.53
     variable placed_utilization {0.40 0.53}
     variable margin_x 0.54
