@@ -2,8 +2,8 @@ Runs
 ====
 
 One row a run that decided something, newest last. Slack is at the slow corner (SS, 5% OCV,
-30 ps setup uncertainty) with ideal clocks, since no clock tree is built yet. Hold is at the
-fast corner. Utilization is of the core, area is placed cell area.
+30 ps setup uncertainty), with ideal clocks up to placement and from sign-off's extracted
+timing for routed runs. Hold is at the fast corner. Utilization is of the core, area is placed cell area.
 
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 Run                        Commit    Stage reached  WNS (ps)  TNS (ps)   Hold    Over-  DRC   Area (um2)  Record
@@ -16,10 +16,15 @@ tile placement 2 (T = 7)   c1f036c   placement      0.0       0          0.2    
 top placement (T = 7)      c1f036c   placement      +17.2     0          +15.5   n/a    n/a   1,696 own   placement
 tile placement 3 (T = 8)   6bd1338   placement      +0.1      0          +1.6    n/a    n/a   3,638       placement
 top placement 2 (T = 8)    6bd1338   placement      +18.2     0          +15.5   n/a    n/a   130,125     placement
+tile route 1 (47.52 um)    29b6172*  GDS, sign-off  -2.1      -3.3       +5.9    0      0     3,723       routing
+tile route 2 (44.928 um)   29b6172   GDS, sign-off  -0.4      -0.4       +4.4    0      0     3,716       routing
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
+
+The run marked * used that commit's flow with the earlier outline (see its record).
 
 The records:
 
 * ``repipeline.rst``: the multiply and sum moved from two stages to three.
 * ``sweep.rst``: cell counts for ``FFE_TAPS`` 5 to 9 and the choice of 8.
 * ``placement.rst``: the first placements of the tile and the top.
+* ``routing.rst``: the tile to GDS and sign-off, twice, and the outline derived again.
