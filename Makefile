@@ -204,6 +204,8 @@ endef
 
 CI_STEPS := function xcheck test-xcheck ci-tile early-tile place-top check-top early-top
 
+# CI builds the tile through placement only, so the top's views come from the placed tile.
+ci: export TOP_TILE_DB = $(TILE_RESULTS)/3_place.odb
 ci:
 	$(call run-steps,$(CI_STEPS))
 

@@ -1,15 +1,18 @@
+# Typical is loaded too, so the log gives the tile arrivals at all three corners.
+set ::top_corners {slow typical fast}
 source $::env(TOP_FLOW)/setup.tcl
+source $::env(TOP_FLOW)/timing.tcl
 load_design $build/3_place.odb
-read_sdc $::env(TOP_SDC)
 set block [ord::get_db_block]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster $::env(TOP_CLOCK_BUFFER)]
 
 # TILE CLOCK PINS
 # Every tile takes clk on its west edge at mid-height, so the sixteen sinks lie on one line,
 # one tile pitch apart, each just east of its channel.
-set tiles [tiles_in_order]
+# The SDC keeps a list of its own under the name tiles.
+set tile_order [tiles_in_order]
 set clock_y {}
-foreach entry $tiles {
+foreach entry $tile_order {
     set box [[[lindex $entry 1] findITerm clk] getBBox]
     lappend sink_x [pins::microns [$box xMin]]
     set clock_y [pins::microns [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -23,21 +26,80 @@ proc channel_x {n} {
 }
 
 # BUFFERS
-# A buffer is fixed in a channel row at clock height and joins no fence.
-proc clock_buffer {name n input} {
-    global block buffer_master clock_y
-    set inst [odb::dbInst_create $block $buffer_master $name]
+# A buffer is fixed in the row segment nearest clock height that holds it at the channel's
+# centre, clear of the taps at the segment ends, and joins no fence. Rows are cut at every tile,
+# so a segment is found by its extent and not by its index.
+set fixed_boxes {}
+proc fix_in_channel {inst x y} {
+    global block fixed_boxes
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set clearance [pins::dbu 1.0]
+    set candidates {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set site [[$row getSite] getWidth]
+        set left [expr {[$box xMin] + (([pins::dbu $x] - $width / 2 - [$box xMin]) / $site) * $site}]
+        if {$left < [$box xMin] + $clearance || $left + $width > [$box xMax] - $clearance} continue
+        set distance [expr {abs([$box yMin] + [$box dy] / 2 - [pins::dbu $y])}]
+        lappend candidates [list $distance $left [$box yMin] [$row getOrient]]
+    }
+    foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate distance left bottom orient
+        set free 1
+        foreach taken $fixed_boxes {
+            lassign $taken x0 y0 x1 y1
+            if {$left < $x1 && $left + $width > $x0 && $bottom < $y1 && $bottom + $height > $y0} {
+                set free 0
+                break
+            }
+        }
+        if {!$free} continue
+        $inst setOrient $orient
+        $inst setLocation $left $bottom
+        $inst setPlacementStatus FIRM
+        lappend fixed_boxes [list $left $bottom [expr {$left + $width}] [expr {$bottom + $height}]]
+        return
+    }
+    error "no free site for [$inst getName] near $x $y"
+}
+
+# global_connect skips dont_touch cells, so each buffer is put on the supplies here.
+proc connect_supplies {inst} {
+    global block
+    foreach iterm [$inst getITerms] {
+        switch [[$iterm getMTerm] getSigType] {
+            POWER { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
+}
+
+set tree_nets {}
+proc clock_buffer {name n input {master ""}} {
+    global block buffer_master clock_y tree_nets
+    if {$master eq ""} {
+        set master $buffer_master
+    }
+    set inst [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block ${name}_clk]
     $output setSigType CLOCK
     scan::connect $inst A $input
     scan::connect $inst Y $output
-    pins::fix_near $inst [expr {[channel_x $n] - [pins::microns [$buffer_master getWidth]] / 2}] $clock_y 0
+    fix_in_channel $inst [channel_x $n] $clock_y
+    connect_supplies $inst
+    $inst setDoNotTouch 1
+    lappend tree_nets $output
     return $output
 }
 
 # TRUNK
 # From the west pin the trunk runs along the middle of the block to channel 8, with a repeater
-# every second channel. The stem to the middle is outside the balanced part of the tree.
+# in channels 0 and 4: each drives a quarter of the die on double-width M6, where a repeater in
+# every second channel (the first trial) cost a buffer's delay for each 98 um and put the tile
+# pins 500 ps from the block pin at SS. The stem to the middle is outside the balanced part of
+# the tree.
 set clock_net [[$block findBTerm clk] getNet]
 set top_loads [lmap iterm [$clock_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} continue
@@ -48,22 +110,23 @@ foreach iterm [$clock_net getITerms] {
         $iterm disconnect
     }
 }
+lappend tree_nets $clock_net
+set trunk_master [[ord::get_db] findMaster $::env(TOP_TRUNK_BUFFER)]
 set net $clock_net
-foreach n {0 2 4 6 8} {
-    set net [clock_buffer clock_trunk_$n $n $net]
+foreach n {0 4 8} {
+    set net [clock_buffer clock_trunk_$n $n $net $trunk_master]
 }
 
 # BALANCED TREE
 # Each buffer sits midway between the two it drives, so both branches are equally long:
 # channel 8 drives 4 and 12, these drive 2, 6, 10 and 14, and those drive the odd channels.
-# The leaf in channel 2k+1 drives tiles 2k and 2k+1, whose pins are p - c/2 and c/2 away. The
-# difference is made up on the route: the leaf net is a T whose stem runs west to the middle
-# of tile 2k, so both branches are p/2 long.
+# The leaf in channel 2k+1 drives tiles 2k and 2k+1. The second level drives 98 um each way
+# and gets the trunk's buffer; the shorter levels get the tree's.
 set level(1) [list 8 $net]
 set level(2) {}
 foreach {n input} $level(1) {
     foreach child {4 12} {
-        lappend level(2) $child [clock_buffer clock_tree_$child $child $input]
+        lappend level(2) $child [clock_buffer clock_tree_$child $child $input $trunk_master]
     }
 }
 set level(3) {}
@@ -80,39 +143,166 @@ foreach {n input} $level(3) {
 }
 foreach {n input} $level(4) {
     foreach tile [list [expr {$n - 1}] $n] {
-        scan::connect [lindex $tiles $tile 1] clk $input
+        scan::connect [lindex $tile_order $tile 1] clk $input
     }
 }
 
 # TOP ROOT
-# The top's own tree hangs from the leaf that feeds tile 0, through a root buffer in channel 0,
-# as far from that leaf as tile 0's pin is. Its registers are then balanced to the tiles'
-# internal insertion by the tree builder.
-set top_root [clock_buffer clock_top_root 0 [lindex $level(4) 1]]
+# The top's own tree hangs from the third level, beside the two leaves of channels 1 and 3,
+# through a root buffer in channel 2 next to that level's buffer. From the leaf itself, as in
+# the first trial, the top's registers came 90 ps after the tile pins at FF, and the decisions
+# that tile 15 drives out of the block missed hold by 16 ps: the top's tree is one level
+# deeper than a tile's. A root in channel 0 put 98 um more wire on the branch of tiles 0 to 3.
+set top_tap [lindex $level(3) 1]
+set top_root [clock_buffer clock_top_root 2 $top_tap]
 foreach iterm $top_loads {
     $iterm disconnect
     $iterm connect $top_root
 }
+puts "[llength $tree_nets] trunk and tree nets, [llength $top_loads] top loads on the root"
 
 # WIRES
 # Trunk and tree run on M6 and M7 at double width and spacing.
 create_ndr -name clock_double -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
-foreach net [$block getNets] {
-    if {[string match clock_* [$net getName]]} {
-        assign_ndr -ndr clock_double -net [$net getName]
+foreach net $tree_nets {
+    assign_ndr -ndr clock_double -net [$net getName]
+    if {$net ne $top_root} {
+        $net setDoNotTouch 1
     }
 }
 
 # TOP TREE AND HCLK
-set_wire_rc -clock -layer M5
-clock_tree_synthesis -clk_nets [list [$top_root getName] [[[$block findBTerm hclk] getNet] getName]] \
-    -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable
-detailed_placement
+# The tree builder gets the top root, the gated nets behind the top's clock gates and hclk, so
+# the trunk and the tiles' branches stay as built. The gates hang on the root's tree beside the
+# plain registers, because their enables come from those registers.
+read_sdc $::env(TOP_SDC)
+set clock_nets [list [$top_root getName] [[[$block findBTerm hclk] getNet] getName]]
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+# The tree's wires are estimated on M6, where the trunk and branches run.
+set_wire_rc -clock -layer M6
+# The net list is read as words, and Tcl's braces around escaped names would stay in them.
+clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $::env(TOP_CLOCK_BUFFER) \
+    -buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable -apply_ndr none
+
+# CONSTRAINTS WITH THE TREE
+# The port budgets count from the registers' mean arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
-report_clock_skew
-report_clock_latency
 
-write_db $build/4_clock.odb
+# BALANCE AGAINST THE TILES
+# The port budgets count from the top's registers, and the tiles launch and capture at the
+# ports. Later top registers help the samples' hold into the tiles and hurt the decisions'
+# hold out of them, by the same amount; neither net may take a buffer. So delay buffers go in
+# ahead of the top root, one at a time, while the worse of the two hold slacks at FF improves,
+# and the last one is taken out again if it made that worse.
+proc port_hold_slacks {} {
+    read_sdc $::env(TOP_SDC)
+    estimate_parasitics -placement
+    set slacks {}
+    foreach selection [list [list -to [get_ports dec_data*]] [list -from [get_ports rx_data*]]] {
+        set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1 {*}$selection]
+        if {![llength $ends]} {
+            error "no hold path found $selection"
+        }
+        lappend slacks [get_property [lindex $ends 0] slack]
+    }
+    return $slacks
+}
+proc worse {slacks} {
+    return [tcl::mathfunc::min {*}$slacks]
+}
+set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
+set slacks [port_hold_slacks]
+puts [format "FF hold: decisions out %.1f ps, samples in %.1f ps" {*}$slacks]
+set delays 0
+while {[lindex $slacks 1] < [lindex $slacks 0]} {
+    if {$delays == 8} {
+        error "the samples' hold still short of the decisions' after 8 delay buffers"
+    }
+    set root [$block findInst clock_top_root]
+    set root_input [$root findITerm A]
+    set input_net [$root_input getNet]
+    set name clock_top_delay_$delays
+    set delay [odb::dbInst_create $block $delay_master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    # Trunk nets and buffers are dont_touch, so the flag is lifted for the edit.
+    $root setDoNotTouch 0
+    $input_net setDoNotTouch 0
+    $root_input disconnect
+    $root_input connect $output
+    scan::connect $delay A $input_net
+    scan::connect $delay Y $output
+    fix_in_channel $delay [channel_x 2] $clock_y
+    connect_supplies $delay
+    set before $slacks
+    set slacks [port_hold_slacks]
+    puts [format "delay buffer %d: FF hold: decisions out %.1f ps, samples in %.1f ps" \
+        [expr {$delays + 1}] {*}$slacks]
+    if {[worse $slacks] < [worse $before]} {
+        $root_input disconnect
+        $root_input connect $input_net
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $output
+        $root setDoNotTouch 1
+        $input_net setDoNotTouch 1
+        set slacks [port_hold_slacks]
+        puts "delay buffer [expr {$delays + 1}] taken out again"
+        break
+    }
+    foreach object [list $root $input_net $output] {
+        $object setDoNotTouch 1
+    }
+    assign_ndr -ndr clock_double -net [$output getName]
+    lappend tree_nets $output
+    $delay setDoNotTouch 1
+    incr delays
+}
+puts [format "%d delay buffers ahead of the top root; FF hold: decisions out %.1f ps, samples in %.1f ps" \
+    $delays {*}$slacks]
+# The budgets must follow the new mean.
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# TILE PIN ARRIVALS
+foreach corner $::top_corners {
+    set arrivals [tile_arrivals $corner]
+    puts [format "%-5s tile clk arrivals (ps): %s" $corner [join [lmap value $arrivals {format %.1f $value}] " "]]
+    puts [format "%-5s latest %.1f, spread %.1f, top registers mean %.1f" $corner \
+        [tcl::mathfunc::max {*}$arrivals] \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+        [mean_clock_arrival clk $corner]]
+}
+report_clock_latency -include_internal_latency -digits 1
+report_clock_skew -include_internal_latency -digits 1
+
+# REPAIR
+write_db $build/4_cts_debug.odb
+report_corners "clock tree"
+repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_HOLD_MARGIN) -repair_tns 100
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+
+# LEGALITY
+set violations [check_placement -verbose]
+if {$violations ne "" && $violations != 0} {
+    error "check_placement finds $violations violations"
+}
+global_connect
+
+# REPORTS
+report_corners "clock tree, repaired"
+report_checks -path_delay max -group_path_count 10 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -format end -digits 1
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+write_db $build/4_cts.odb

@@ -1,14 +1,21 @@
 include flow/yvetot_eq/config.mk
 
-.PHONY: synth-top floorplan-top place-top early-top check-top abstract-tile picture-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: early-top check-top check-clock-top abstract-tile picture-top picture-route-top
+.PHONY: test-clock-top test-lanes-top test-gds-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
+cts-top: $(TOP_BUILD)/4_cts.odb
+route-top: $(TOP_BUILD)/5_route.odb
+final-top: $(TOP_BUILD)/6_final.gds
 abstract-tile: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 picture-top: $(TOP_BUILD)/3_place.png
+picture-route-top: $(TOP_BUILD)/5_route.png
 
 TOP_OPENROAD = openroad -exit -no_init -no_splash -threads $(TOP_THREADS)
+TOP_GUI = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 
 # Runs a stage script with its log beside the result, and shows the tail on failure.
 define top-stage
@@ -18,30 +25,47 @@ endef
 
 # INPUT STAMPS
 
+# Stamps hash content only, so a build folder can be copied or moved without a rebuild.
+top-hash = sha256sum $(1) | cut -c1-64
 TOP_STAMPS = $(TOP_BUILD)/stamps
 
 $(eval $(call content-stamp,$(TOP_STAMPS)/tile.sha,\
-    $(call hash-files,$(TOP_TILE_PLACED) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/tile_abstract.sdc)))
+    $(call top-hash,$(TOP_TILE_DB) $(TOP_FLOW)/abstract.tcl $(TOP_FLOW)/tile_abstract.sdc)))
 $(eval $(call content-stamp,$(TOP_STAMPS)/synth.sha,\
-    $(call hash-files,$(TOP_RTL) $(TOP_TILE_RTL) rtl/yvetot_config.vh $(TOP_FLOW)/synth.tcl); \
+    $(call top-hash,$(TOP_RTL) $(TOP_TILE_RTL) rtl/yvetot_config.vh $(TOP_FLOW)/synth.tcl); \
     $(call hash-words,$(TOP_VTS) $(TOP_DONT_USE) $(TOP_ABC_SCRIPT))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/floorplan.sha,\
-    $(call hash-files,$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(wildcard flow/lib/*.tcl) $(TOP_TILE_LEF) $(TOP_TILE_LIBS)); \
+    $(call top-hash,$(TOP_FLOW)/setup.tcl $(TOP_FLOW)/floorplan.tcl $(wildcard flow/lib/*.tcl) $(TOP_TILE_LEF)); \
     $(call hash-words,$(TOP_MARGIN) $(TOP_CHANNEL) $(TOP_REGION_MIN) $(TOP_REGION_UTIL) $(TOP_PIN_PITCH))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/pdn.sha,\
-    $(call hash-files,$(TOP_FLOW)/pdn.tcl)))
+    $(call top-hash,$(TOP_FLOW)/pdn.tcl)))
 $(eval $(call content-stamp,$(TOP_STAMPS)/place.sha,\
-    $(call hash-files,$(TOP_FLOW)/place.tcl $(TOP_SDC) constraints/yvetot_eq.func.sdc); \
+    $(call top-hash,$(TOP_FLOW)/place.tcl $(TOP_SDC) constraints/yvetot_eq.func.sdc $(TOP_TILE_LIBS)); \
     $(call hash-words,$(TOP_PLACE_DENSITY) $(TOP_SETUP_MARGIN))))
+$(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/arrivals.tcl $(TOP_TILE_LATENCIES)); \
+    $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN))))
+$(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/lanes.tcl); \
+    $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS))))
+$(eval $(call content-stamp,$(TOP_STAMPS)/final.sha,\
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/final.tcl)))
+$(eval $(call content-stamp,$(TOP_STAMPS)/gds.sha,\
+    $(call top-hash,$(TOP_FLOW)/gds.py $(TOP_TILE_GDS) $(TOP_CELL_GDS) $(TOP_LYT))))
 
-$(TOP_STAMPS)/tile.sha: $(TOP_TILE_PLACED)
-$(TOP_STAMPS)/floorplan.sha: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
+# The tile's databases are the tile flow's to build; a missing one stops the stamp.
+$(TOP_STAMPS)/floorplan.sha: $(TOP_TILE_LEF)
+$(TOP_STAMPS)/place.sha: $(TOP_TILE_LIBS)
+$(TOP_STAMPS)/cts.sha: $(TOP_TILE_LATENCIES)
 
 # TILE VIEWS
 
 # One corner per session, so each view gets its own corner's clock-to-output.
 $(TOP_VIEWS)/yvetot_tile_%.lib: $(TOP_STAMPS)/tile.sha
 	$(call top-stage,$(TOP_VIEWS)/abstract_$*.log,TOP_CORNER=$* $(TOP_OPENROAD) $(TOP_FLOW)/abstract.tcl)
+
+$(TOP_VIEWS)/yvetot_tile_%.latency: $(TOP_VIEWS)/yvetot_tile_%.lib
+	@test -s $@
 
 $(TOP_TILE_LEF): $(TOP_VIEWS)/yvetot_tile_slow.lib
 
@@ -63,9 +87,41 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_STAMPS)/pdn.sha
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_2_pdn.odb $(TOP_STAMPS)/place.sha
 	$(call top-stage,$(TOP_BUILD)/3_place.log,$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl)
 
+# CLOCK TREE
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/cts.sha
+	$(call top-stage,$(TOP_BUILD)/4_cts.log,$(TOP_OPENROAD) $(TOP_FLOW)/clock.tcl)
+
+# ROUTING
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route.sha
+	$(call top-stage,$(TOP_BUILD)/5_route.log,$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
+	$(call top-stage,$(TOP_BUILD)/5_route_lanes.log,CHECK_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl)
+
+# FINAL VIEWS
+
+TOP_FINAL = $(addprefix $(TOP_BUILD)/6_final,.v .def .spef)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_STAMPS)/final.sha
+	$(call top-stage,$(TOP_BUILD)/6_final.log,$(TOP_OPENROAD) $(TOP_FLOW)/final.tcl)
+
+$(TOP_FINAL): $(TOP_BUILD)/6_final.odb
+	@test -s $@
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_STAMPS)/gds.sha
+	$(call top-stage,$(TOP_BUILD)/6_final_gds.log,\
+	    $(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/6_final.def --lyt $(TOP_LYT) \
+	        --lef $(TOP_LEFS) $(TOP_TILE_LEF) --gds $(TOP_CELL_GDS) $(TOP_TILE_GDS) --out $@)
+
+# PICTURES
+
 $(TOP_BUILD)/3_place.png: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/picture.tcl
 	$(call top-stage,$(TOP_BUILD)/3_place_picture.log,\
-	    QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit $(TOP_FLOW)/picture.tcl)
+	    TOP_PICTURE=3_place $(TOP_GUI) $(TOP_FLOW)/picture.tcl)
+
+$(TOP_BUILD)/5_route.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/picture.tcl
+	$(call top-stage,$(TOP_BUILD)/5_route_picture.log,\
+	    TOP_PICTURE=6_final $(TOP_GUI) $(TOP_FLOW)/picture.tcl)
 
 # CHECKS
 
@@ -74,3 +130,43 @@ early-top: $(TOP_BUILD)/3_place.odb
 
 check-top: $(TOP_BUILD)/3_place.odb
 	CHECK_DB=$< $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl | tee $(TOP_BUILD)/check.log
+
+# Tile clock arrivals on the extracted layout, at every corner.
+check-clock-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef
+	CHECK_DB=$< CHECK_SPEF=$(TOP_BUILD)/6_final.spef $(TOP_OPENROAD) $(TOP_FLOW)/arrivals.tcl \
+	    | tee $(TOP_BUILD)/check_clock.log
+
+# BAD CASES
+
+# Each passes only when the check rejects the planted fault, and for the planted reason.
+define top-bad-case
+	@mkdir -p $(TOP_BUILD)/bad_cases
+	@if $(2) > $(TOP_BUILD)/bad_cases/$(1).log 2>&1; then \
+	    echo "$(1): the check accepted the bad case"; exit 1; \
+	fi
+	@grep -q "$(3)" $(TOP_BUILD)/bad_cases/$(1).log || { tail -20 $(TOP_BUILD)/bad_cases/$(1).log; exit 1; }
+	@echo "$(1): rejected as it should be"
+endef
+
+test-clock-top: $(TOP_BUILD)/4_cts.odb
+	$(call top-bad-case,clock_detour,\
+	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_clock_detour.tcl $(TOP_OPENROAD) $(TOP_FLOW)/arrivals.tcl,\
+	    FAIL match)
+
+test-lanes-top: $(TOP_BUILD)/5_route.odb
+	$(call top-bad-case,bent_lane,\
+	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_bent_lane.tcl $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl,\
+	    FAIL .*suffix_west_out)
+
+test-gds-top: $(TOP_BUILD)/6_final.gds
+	$(call top-bad-case,lost_vias,\
+	    $(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/6_final.def --lyt $(TOP_LYT) \
+	        --lef tests/cases/yvetot_eq_missing.lef --gds $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
+	        --out $(TOP_BUILD)/bad_cases/lost_vias.gds,\
+	    FAIL vias)
+
+# A script of one's own in the top's environment, for looking into a stage's database:
+# make top-script TOP_SCRIPT=file.tcl
+.PHONY: top-script
+top-script:
+	$(TOP_OPENROAD) $(TOP_SCRIPT)

@@ -7,15 +7,17 @@ foreach library [lsort [glob flow/lib/*.tcl]] {
 set_thread_count $::env(TOP_THREADS)
 
 # LIBRARIES
-define_corners slow fast
-foreach library $::env(TOP_LIBS_SLOW) {
-    read_liberty -corner slow $library
+# Stages repair at the slow and fast corners. A script that sets top_corners first can add typical.
+if {![info exists ::top_corners]} {
+    set ::top_corners {slow fast}
 }
-read_liberty -corner slow $::env(TOP_VIEWS)/yvetot_tile_slow.lib
-foreach library $::env(TOP_LIBS_FAST) {
-    read_liberty -corner fast $library
+define_corners {*}$::top_corners
+foreach corner $::top_corners {
+    foreach library $::env(TOP_LIBS_[string toupper $corner]) {
+        read_liberty -corner $corner $library
+    }
+    read_liberty -corner $corner $::env(TOP_VIEWS)/yvetot_tile_$corner.lib
 }
-read_liberty -corner fast $::env(TOP_VIEWS)/yvetot_tile_fast.lib
 
 # DESIGN
 proc load_design {input} {
