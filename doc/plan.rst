@@ -674,29 +674,44 @@ Clock plan
 
 ``clk`` enters on the west edge at mid-height. Each tile takes ``clk`` on its own west edge
 at mid-height, so the sixteen tile pins lie on one line, one tile pitch apart, each 2.16 um
-east of the centre of its channel. The tree is built from LVT buffers (``BUFx12f``) fixed in
-the channels at clock height, on double-width, double-spaced M6 and M7:
+east of the centre of its channel. The tree is built from LVT buffers fixed in the channels
+at clock height, on double-width, double-spaced M6 and M7:
 
-* The trunk runs from the pin along the middle of the block to channel 8, with a repeater in
-  channels 0, 2, 4 and 6. It is common to every sink.
-* The buffer in channel 8 drives channels 4 and 12, four pitches away on both sides. These
-  drive channels 2, 6, 10 and 14, two pitches away, and those drive the odd channels, one pitch
-  away. Every branch above the leaves is therefore as long as its partner.
+* The trunk runs from the pin along the middle of the block to channel 8, with a ``BUFx24``
+  repeater in channels 0, 4 and 8. It is common to every sink.
+* The buffer in channel 8 drives channels 4 and 12, four pitches away on both sides, which
+  hold ``BUFx24`` buffers too. These drive ``BUFx12f`` buffers in channels 2, 6, 10 and 14, two
+  pitches away, and those drive ``BUFx12f`` leaves in the odd channels, one pitch away. Every
+  branch above the leaves is therefore as long as its partner.
 * The leaf in channel ``2k+1`` drives tiles ``2k`` and ``2k+1``, whose pins lie ``p - 2.16``
-  and 2.16 um away for a tile pitch ``p``. The leaf net is drawn as a T whose stem runs west to
-  the middle of tile ``2k``, so each pin is ``p - 2.16`` um of wire from the leaf.
-* The top's own tree hangs from the leaf that feeds tile 0, through a root buffer in channel 0,
-  one pitch from that leaf. The tree builder then balances the top's registers to the
-  insertion delay inside the tiles.
+  and 2.16 um away for a tile pitch ``p``.
+* The top's own tree hangs from the buffer in channel 2, beside the leaves of channels 1 and 3,
+  through a root buffer in the same channel. Delay buffers can go in ahead of that root. The
+  flow adds one at a time while the worse of two hold slacks at FF improves: the decisions
+  that the tiles drive out of the block and the samples that they take in. Neither net may
+  carry a buffer, so the top's registers, from which the port budgets count, are the only
+  handle on both.
 
-After the buffer in channel 8, every tile pin sees the same three buffers and the same wire,
-``8p - 2.16`` um, so the match holds at every corner and not only at SS. The budget from the
-block pin to a tile pin is 250 ps. ``hclk`` clocks only the top region and gets a small tree of
-its own from the tree builder.
+A repeater in every second channel, as first planned, cost a buffer's delay for each 98 um of
+trunk, and the tile pins sat 500 ps after the block pin at SS. Hanging the top's root from a
+leaf made the top's registers 90 ps later than the tile pins at FF, one tree level deeper
+than a tile, and the decisions of tile 15 then missed hold by 16 ps. The arrivals that the
+flow reports after the tree are:
 
-The plan is written in ``flow/yvetot_eq/clock.tcl``. It has run once on a stand-in tile, for
-its commands only, and the T routes of the leaves are not yet drawn. It needs the tile's views
-from after its clock tree, because the placed tile still shows all its flops on its clock pin.
+============ ================= ================ ====================
+Corner       Latest tile pin   Tile pin spread  Top register mean
+============ ================= ================ ====================
+SS           458.4 ps          14.8 ps          585.1 ps
+TT           370.6 ps          14.0 ps          464.1 ps
+FF           319.0 ps          14.0 ps          393.6 ps
+============ ================= ================ ====================
+
+These come from placement parasitics with the tree's wires taken as single-width M6. The
+plan's budget of 250 ps from the block pin to a tile pin is not met. The plan's T-shaped
+leaf routes, whose stem would run west to the middle of tile ``2k`` so that both pins see the
+same wire, are not drawn, and the odd tiles therefore see ``clk`` about 11 ps before the even
+ones. ``hclk`` clocks only the top region and gets a small tree of its own from the tree
+builder.
 
 Constraints
 ~~~~~~~~~~~

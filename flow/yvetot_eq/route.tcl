@@ -53,12 +53,18 @@ if {$antennas} {
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
     -drc_report_iter_step 5 -verbose 1
 puts "detailed route: [detailed_route_num_drvs] DRC violations"
+write_db $build/5_2_route.odb
 check_antennas -report_file $build/5_2_antennas.rpt
 
 # FILLERS
-filler_placement [lmap cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    set cell ${cell}_ASAP7_75t_L
-}]
+# The filler must match the threshold implant of the cells beside it, so every flavour is offered.
+set fillers {}
+foreach vt {L R SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
 set violations [check_placement -verbose]
 if {$violations ne "" && $violations != 0} {
     error "check_placement finds $violations violations after filling"

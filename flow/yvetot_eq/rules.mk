@@ -158,10 +158,12 @@ test-lanes-top: $(TOP_BUILD)/5_route.odb
 	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_bent_lane.tcl $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl,\
 	    FAIL .*suffix_west_out)
 
+# The bad case leaves out the technology LEF, whose vias the DEF names.
 test-gds-top: $(TOP_BUILD)/6_final.gds
 	$(call top-bad-case,lost_vias,\
 	    $(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $(TOP_BUILD)/6_final.def --lyt $(TOP_LYT) \
-	        --lef tests/cases/yvetot_eq_missing.lef --gds $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
+	        --lef $(filter-out %tech_1x_201209.lef,$(TOP_LEFS)) $(TOP_TILE_LEF) \
+	        --gds $(TOP_CELL_GDS) $(TOP_TILE_GDS) \
 	        --out $(TOP_BUILD)/bad_cases/lost_vias.gds,\
 	    FAIL vias)
 
