@@ -335,6 +335,24 @@ module yvetot_tb;
         return make_beat(STIM_RANDOM, 32'h0, stim_key, stim_rng);
     endfunction
 
+    // With the cursor tap at 64 and the DFE tap at -64, z is 4x + 32 (2h - 3), so the map of a
+    // symbol is h + floor((x + 8) / 16) clamped to 0 .. 3, and samples -8 .. 7 give the identity.
+    function automatic logic [287:0] identity_beat();
+        logic [287:0] data;
+        for (int n = 0; n < 48; n++) data[6*n +: 6] = 6'(stim_rand(-8, 7));
+        return data;
+    endfunction
+
+    // A run of full-scale samples drives the decisions to 0 or 3 whatever the first hypothesis,
+    // and sample 43, read by symbol 45, then steps a carry of 3 down to 1 or 2.
+    function automatic logic [287:0] carry_beat(input int carry);
+        logic [287:0] data;
+        data = identity_beat();
+        for (int n = 0; n < 44; n++) data[6*n +: 6] = (carry == 0) ? 6'b100000 : 6'b011111;
+        if (carry == 1 || carry == 2) data[6*43 +: 6] = 6'(16 * carry - 48);
+        return data;
+    endfunction
+
     function automatic beat_t next_beat(input logic [31:0] beat_index);
         beat_t beat;
         logic valid;
@@ -967,6 +985,33 @@ module yvetot_tb;
         changed = loop_count - LATENCY;
         loop_cycles = int'(changed - perturbed) + A + 1;
         passed("adapt_loop");
+
+        // Carry through the tile networks. In an identity beat every tile must decide the carry
+        // of the beat before, which selects that entry of every map on the prefix and suffix
+        // lanes. An adapted DFE tap of a few LSB almost never keeps two hypotheses apart over
+        // three symbols, so the lane entries are otherwise left unread.
+        adapt(1'b0, 0);
+        reset_set(values);
+        values[DFE] = -64;
+        write_shadow(values);
+        run_schedule(DO_SWAP);
+        for (int carry = 0; carry < 4; carry++) begin
+            logic [1:0] code;
+            code = 2'(carry);
+            beat_queue.push_back(fixed_beat(1'b1, carry_beat(carry)));
+            beat = fixed_beat(1'b1, identity_beat());
+            beat.mark = 1'b1;
+            marked_seen = 1'b0;
+            beat_queue.push_back(beat);
+            beat_queue.push_back(fixed_beat(1'b1, identity_beat()));
+            wait (marked_seen);
+            for (int b = 0; b < 2; b++) begin
+                wait_count(marked_count + 32'(LATENCY + b));
+                if (dec_data !== {48{code[1], ^code}} || model_data !== {48{code[1], ^code}})
+                    fail($sformatf("identity beat after carry %0d decided %h (model %h)", carry, dec_data, model_data));
+            end
+        end
+        passed("carry_lanes");
 
         cwait(200);
         $display("FIGURE decisions_per_cycle %0.2f", per_cycle);
