@@ -31,12 +31,7 @@ foreach corner $::top_corners {
 }
 
 # REPORTS
-foreach corner $::top_corners {
-    puts "extracted, corner $corner"
-    report_worst_slack -max -corner $corner -digits 1
-    report_worst_slack -min -corner $corner -digits 1
-    report_tns -corner $corner -digits 1
-}
+report_corners "extracted"
 report_checks -path_delay max -group_path_count 10 -format end -digits 1
 report_checks -path_delay min -group_path_count 10 -format end -digits 1
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1

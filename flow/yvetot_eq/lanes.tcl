@@ -20,8 +20,13 @@ proc wire_shapes {net} {
     while {[$paths getNextPath $path]} {
         while {[$paths getNextShape $path_shape]} {
             set shape [odb::dbWirePathShape_shape_get $path_shape]
-            set layer [$shape getTechLayer]
-            lappend shapes [list [$layer getName] [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            # A via shape has no layer of its own.
+            if {[$shape isVia]} {
+                set name via
+            } else {
+                set name [[$shape getTechLayer] getName]
+            }
+            lappend shapes [list $name [$shape isVia] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
         }
     }
     return $shapes

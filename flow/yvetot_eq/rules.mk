@@ -2,7 +2,7 @@ include flow/yvetot_eq/config.mk
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top final-top
 .PHONY: early-top check-top check-clock-top abstract-tile picture-top picture-route-top
-.PHONY: test-clock-top test-lanes-top test-gds-top
+.PHONY: test-clock-top test-lanes-top test-gds-top check-lanes-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_2_pdn.odb
@@ -46,7 +46,7 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/arrivals.tcl $(TOP_TILE_LATENCIES)); \
     $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
-    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/lanes.tcl); \
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/final.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/final.tcl)))
@@ -94,9 +94,15 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/cts.sha
 
 # ROUTING
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route.sha
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call top-stage,$(TOP_BUILD)/5_route.log,$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
-	$(call top-stage,$(TOP_BUILD)/5_route_lanes.log,CHECK_DB=$@ $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/fill.tcl
+	$(call top-stage,$(TOP_BUILD)/5_3_fill.log,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
+
+# Samples, decisions and direct lanes run straight.
+check-lanes-top: $(TOP_BUILD)/5_route.odb
+	CHECK_DB=$< $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl | tee $(TOP_BUILD)/5_route_lanes.log
 
 # FINAL VIEWS
 
