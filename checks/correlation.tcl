@@ -61,6 +61,7 @@ proc checks::correlation {} {
 
     set classes {}
     set seen {}
+    set table [open [file join $folder differences] w]
     foreach tile $tiles {
         set prefix "[get_full_name $tile]/"
         foreach pin [get_pins -of_objects $tile] {
@@ -71,6 +72,7 @@ proc checks::correlation {} {
                 error "the flat session has no pin $name"
             }
             dict set seen $name 1
+            set line [list $name $class]
             foreach check {setup hold} side {max min} flat_slack [dict get $flat $name] {
                 set view_slack [get_property $pin slack_$side]
                 set key [list $class $check]
@@ -80,6 +82,7 @@ proc checks::correlation {} {
                 set entry [dict get $classes $key]
                 if {[finite $view_slack] && [finite $flat_slack]} {
                     set difference [expr {$view_slack - $flat_slack}]
+                    lappend line [format %.2f $difference]
                     dict incr entry compared
                     if {abs($difference) > abs([dict get $entry worst]) || [dict get $entry pin] eq ""} {
                         dict set entry worst $difference
@@ -89,14 +92,18 @@ proc checks::correlation {} {
                         dict lappend entry over $name
                     }
                 } elseif {[finite $view_slack] || [finite $flat_slack]} {
+                    lappend line alone
                     dict lappend entry alone "$name (view [ps $view_slack], flat [ps $flat_slack])"
                 } else {
+                    lappend line untimed
                     dict incr entry untimed
                 }
                 dict set classes $key $entry
             }
+            puts $table [join $line \t]
         }
     }
+    close $table
     foreach name [dict keys $flat] {
         if {![dict exists $seen $name] && ![string match */clk $name]} {
             error "the flat session has pin $name, which the view does not"
@@ -154,7 +161,8 @@ proc checks::correlation {} {
         rows $rows \
         figures $figures \
         failures $failures \
-        notes [list "$label: paths through the worst pins, as the view times them, in $paths"]]
+        notes [list "$label: paths through the worst pins, as the view times them, in $paths,\
+                     and every pin's difference in [file join $folder differences]"]]
 }
 
 checks::correlation

@@ -35,15 +35,17 @@ proc checks::flat_timing {} {
         lappend row "$label WNS (ps)" [ps $worst] "$label TNS (ps)" [ps $total] \
             "$label misses" $missed
         lappend figures [list "$check WNS" $worst min $run] [list "$check TNS" $total min $run]
-        if {$missed} {
+        if {![finite $worst]} {
+            lappend failures "$run: no $check check is timed"
+        } elseif {$missed} {
             set endpoint [get_full_name [[sta::worst_slack_vertex $side] pin]]
             lappend failures "$run: $missed $check misses, worst [ps $worst] ps at $endpoint"
         }
 
         report_checks -path_delay $side -group_path_count 20 -format end \
             > [file join $folder $check.endpoints]
-        report_checks -path_delay $side -group_path_count 3 -fields {slew cap input_pin} \
-            -digits 1 > [file join $folder $check.paths]
+        report_checks -path_delay $side -group_path_count 3 -sort_by_slack \
+            -fields {slew cap input_pin} -digits 1 > [file join $folder $check.paths]
     }
 
     # INSIDE THE TILES AND OUTSIDE

@@ -1,8 +1,8 @@
 # TIMING CHECKS OF OUR OWN
 
 # Flat timing across the hierarchy, the tile views against flat extracted timing, and the clock
-# trees at both levels. Each check prints one PASS or FAIL line and leaves report.md in its
-# folder; a session that cannot run fails the check.
+# trees at both levels, as described in checks/timing.md. A session that cannot run fails its
+# check.
 
 TIMING_BUILD = build/checks
 TIMING_THREADS = 2
@@ -34,18 +34,28 @@ timing-env = CHECK_LIBS_SLOW='$(TOP_LIBS_SLOW)' CHECK_LIBS_TYPICAL='$(TOP_LIBS_T
 # Run names are MODE-CORNER or LEVEL-MODE-CORNER.
 timing-word = $(word $(1),$(subst -, ,$(notdir $(2))))
 
+# The kit libraries give warning 1212 on timing groups of output ports, which OpenSTA skips.
+# Any other warning, such as a SPEF line that names no pin, fails the session.
+TIMING_KNOWN_WARNINGS = ^Warning 1212:
+
 # Runs one session with its log beside it, and shows the log's tail when it stops.
 define timing-session
 	@mkdir -p $(dir $(1))
 	@echo "checks: $(1)"
 	@$(2) > $(1) 2>&1 || { tail -20 $(1) | cut -c1-400; echo "checks: session failed, log $(1)"; exit 1; }
+	@awk '/^(Warning|Error)/ && !/$(TIMING_KNOWN_WARNINGS)/ { if (count++ < 5) print substr($$0, 1, 400) } \
+	    END { exit count > 0 }' $(1) || { echo "checks: session warned, log $(1)"; exit 1; }
 endef
 
-# Builds a check's results and sums them up; a result that cannot be built fails the check.
+# Builds a check's results and sums them up. A result that cannot be built fails the check.
 define timing-summary
-	@$(MAKE) --no-print-directory $(2) || { echo "$(1): FAIL cannot run, see the session log above"; exit 1; }
-	@CHECK_NAME=$(1) CHECK_RESULTS='$(2)' CHECK_INPUTS='$(3)' CHECK_REPORT=$(4) \
-	    CHECK_COMMIT=$(TIMING_COMMIT) $(TIMING_STA) checks/timing_summary.tcl
+	@$(MAKE) --no-print-directory $(2) || { echo "$(1): FAIL cannot run, see the messages above"; exit 1; }
+	@status=0; CHECK_NAME=$(1) CHECK_RESULTS='$(2)' CHECK_INPUTS='$(3)' CHECK_REPORT=$(4) \
+	    CHECK_COMMIT=$(TIMING_COMMIT) $(TIMING_STA) checks/timing_summary.tcl > $(dir $(4))summary.log 2>&1 \
+	    || status=$$?; \
+	    cat $(dir $(4))summary.log; \
+	    grep -Eq "^$(1): (PASS|FAIL)" $(dir $(4))summary.log || { echo "$(1): FAIL the summary stopped"; exit 1; }; \
+	    exit $$status
 endef
 
 # Passes only when the check fails on a bad case's result, and its report gives the planted
@@ -64,14 +74,15 @@ endef
 # INPUT STAMPS
 
 # Results hang on the hashed content of their inputs and never on the rules that make them,
-# so a check does not rebuild the flow's products. A missing input stops its stamp.
+# so a check does not rebuild the flow's products. A missing input stops its stamp. Each make
+# writes its own scratch copy, because the bad cases and the checks may run side by side.
 TIMING_STAMPS = $(TIMING_BUILD)/stamps
 
 define timing-stamp
 $(TIMING_STAMPS)/$(1).sha: timing-force
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.$$$$$$$$; sha256sum $(2) > $$$$new || { rm -f $$$$new; exit 1; }; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 .PHONY: timing-force
@@ -102,9 +113,9 @@ $(TIMING_BUILD)/flat-timing/%/result: $(TIMING_STAMPS)/flat.sha $(call timing-to
 flat-timing:
 	$(call timing-summary,flat-timing,$(FLAT_TIMING_RESULTS),$(TIMING_FLAT_INPUTS),$(TIMING_BUILD)/flat-timing/report.md)
 
-# The bad case gives the ctrl lane 1 output of tile 7 a resistance that no route has, so every
-# ctrl path through it misses setup at SS.
-FLAT_TIMING_CASE = tests/cases/flat_ctrl_lane_open_via.spef
+# The bad case loads the ctrl lane 1 output of tile 7 with 1 pF, so every ctrl path through it
+# misses setup at SS.
+FLAT_TIMING_CASE = tests/cases/flat_ctrl_lane_shorted.spef
 FLAT_TIMING_TEST = $(TIMING_BUILD)/flat-timing/test/func-slow
 
 $(FLAT_TIMING_TEST)/result: $(FLAT_TIMING_CASE)
@@ -114,13 +125,17 @@ $(FLAT_TIMING_TEST)/result: CHECK_EXTRA_SPEF = u_tile[7].tile $(FLAT_TIMING_CASE
 test-flat-timing:
 	$(call timing-rejects,flat-timing,$(FLAT_TIMING_TEST)/result,$(FLAT_TIMING_CASE),func SS: [0-9]+ setup misses)
 	@grep -m1 -A80 "^Startpoint" $(FLAT_TIMING_TEST)/setup.paths \
-	    | grep -qF "u_tile[7].tile/ctrl_feedthrough.lane[1].buffer/Y" \
+	    | grep -F "u_tile[7].tile/ctrl_feedthrough.lane[1].buffer/Y" > /dev/null \
 	    || { echo "the worst setup path misses tile 7's ctrl lane 1"; exit 1; }
 
 # TILE VIEW CORRELATION
 
 CORRELATION_CORNERS = slow typical fast
 CORRELATION_RESULTS = $(foreach corner,$(CORRELATION_CORNERS),$(TIMING_BUILD)/correlation/$(corner)/result)
+CORRELATION_FLAT = $(foreach corner,$(CORRELATION_CORNERS),$(TIMING_BUILD)/correlation/flat-$(corner).tsv)
+
+# The flat slacks take a flat session each, so make keeps them.
+.SECONDARY: $(CORRELATION_FLAT)
 
 # Both sessions read the func SDC. The views carry no function, so shift would time the same
 # arcs with other constants.
@@ -143,6 +158,8 @@ correlation:
 # The bad case slows one coef feedthrough arc of the slow view by 20 ps, which sixteen tiles
 # add up along the broadcast.
 CORRELATION_CASE = tests/cases/correlation_slow_coef_arc.tcl
+# A pin counts as moved by the case when its setup difference changes by half the planted 20 ps.
+CORRELATION_MOVED = 10
 CORRELATION_TEST = $(TIMING_BUILD)/correlation/test
 
 $(CORRELATION_TEST)/yvetot_tile_slow.lib: $(TIMING_STAMPS)/views.sha $(CORRELATION_CASE)
@@ -156,8 +173,15 @@ $(CORRELATION_TEST)/slow/result: $(TIMING_BUILD)/correlation/flat-slow.tsv $(COR
 	    CHECK_FLAT=$< CHECK_VIEW=$(CORRELATION_TEST)/yvetot_tile_slow.lib \
 	    $(TIMING_STA) checks/correlation.tcl)
 
-test-correlation:
-	$(call timing-rejects,correlation,$(CORRELATION_TEST)/slow/result,$(CORRELATION_CASE),SS broadcast lane setup: .* at u_tile\[[0-9]+\]\.tile/coef_[a-z_]+\[37\])
+# The pins that moved by more than the limit from the clean run must be coef lane 37 pins.
+test-correlation: $(TIMING_BUILD)/correlation/slow/result
+	$(call timing-rejects,correlation,$(CORRELATION_TEST)/slow/result,$(CORRELATION_CASE),SS broadcast lane setup: [0-9]+ pins differ)
+	@awk -F'\t' -v limit=$(CORRELATION_MOVED) 'NR == FNR { clean[$$1] = $$3; next } \
+	    $$3 ~ /^-?[0-9.]+$$/ && clean[$$1] ~ /^-?[0-9.]+$$/ && ($$3 - clean[$$1] > limit || clean[$$1] - $$3 > limit) { print $$1 }' \
+	    $(TIMING_BUILD)/correlation/slow/differences $(CORRELATION_TEST)/slow/differences > $(CORRELATION_TEST)/moved
+	@test -s $(CORRELATION_TEST)/moved && ! grep -Ev '/coef_(west_in|east_out)\[37\]$$' $(CORRELATION_TEST)/moved \
+	    || { echo "the pins that moved are not all on coef lane 37, see $(CORRELATION_TEST)/moved"; exit 1; }
+	@echo "only coef lane 37 moved: $$(wc -l < $(CORRELATION_TEST)/moved) pins"
 
 # CLOCK TREES
 
@@ -187,8 +211,8 @@ $(TIMING_BUILD)/clocks/pins-%/result: $(TIMING_STAMPS)/hier.sha $(TIMING_STAMPS)
 clocks:
 	$(call timing-summary,clocks,$(CLOCKS_RESULTS),$(TIMING_FLAT_INPUTS) $(TIMING_VIEW_INPUTS),$(TIMING_BUILD)/clocks/report.md)
 
-# Two bad cases on the tile alone at SS: a leaf buffer 200 ps late, and a clock slew limit
-# that the tree does not meet.
+# Two bad cases on the tile alone at SS: a leaf buffer with 250 ps of delay, and a clock slew
+# limit that the tree does not meet.
 CLOCKS_LATE_CASE = tests/cases/clocks_late_leaf.sdc
 CLOCKS_SLEW_CASE = tests/cases/clocks_slew_limit.sdc
 CLOCKS_TEST = $(TIMING_BUILD)/clocks/test

@@ -80,7 +80,7 @@ proc checks::mend_clock_gates {library folder} {
 
 # DESIGNS
 
-# The tile instances in index order; every one of the sixteen must be there.
+# The tile instances in index order. Every one of the sixteen must be there.
 proc checks::tiles {} {
     variable tile_count
     set found {}
@@ -211,8 +211,8 @@ proc checks::has_load {name} {
 
 # CONSTRAINTS
 
-# Slew limits that the constraints put on clock paths, as {clock limit}; "*" stands for
-# every clock where the limit is set on the design.
+# Slew limits that the constraints put on clock paths, as clock and limit. A limit set on the
+# design holds for every clock and is kept under "*".
 namespace eval checks {
     variable slew_limits {}
 }
@@ -260,7 +260,7 @@ proc checks::read_constraints {sdc built {tile_mode ""}} {
 
 # CLOCKS
 
-# Register clock pins; a clock gate drives a clock of its own and is part of the tree.
+# Register clock pins. A clock gate drives a clock of its own and is part of the tree.
 proc checks::register_clock_pins {} {
     set pins {}
     foreach pin [all_registers -clock_pins] {
@@ -285,7 +285,7 @@ proc checks::drives_clock {instance} {
     return $found
 }
 
-# The rising edge at a pin, midway between early and late, in ps; empty where none arrives.
+# The rising edge at a pin in ps, midway between early and late, or empty where none arrives
 proc checks::arrival {pin} {
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]

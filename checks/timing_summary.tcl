@@ -18,7 +18,7 @@ proc checks::read_result {path} {
     return $result
 }
 
-# Tables keep their rows in order; rows with the same first value are one row.
+# Tables keep their rows in order, and rows with the same first value are merged.
 proc checks::add_row {tables table row} {
     set key [lindex $row 1]
     if {![dict exists $tables $table]} {

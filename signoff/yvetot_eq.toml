@@ -51,10 +51,31 @@ reason = "scan flops and chains are added by the flow after synthesis"
 
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hprot", "hmastlock"]
-reason = "the AHB-Lite subordinate serves single word transfers and needs no burst, protection or lock information"
+names = ["hburst", "hprot", "hmastlock", "htrans[0]"]
+reason = "the AHB-Lite subordinate serves single word transfers and needs no burst, protection or lock information; NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so only htrans[1] is read"
 
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "a lockup latch ends every chain segment"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_fifo.read_gray", "command_fifo.write_gray", "response_fifo.read_gray", "response_fifo.write_gray", "command_fifo.read_binary[2]", "command_fifo.write_binary[2]", "response_fifo.read_binary[2]", "response_fifo.write_binary[2]"]
+reason = "Gray pointers of the command and response FIFOs; the top bit of each binary count equals the top Gray bit, and synthesis keeps one register for both"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+to = ["crossing_control.compute_ack_sync.stage1", "crossing_control.hresetn_sync.stage1"]
+reason = "hresetn is synchronous to hclk and reaches the compute domain only through these two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["compute_reset_sync.released", "crossing_control.hresetn_compute", "crossing_control.rst_n_host"]
+reason = "each reset is released through a two-stage synchronizer in the domain it resets"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_fifo.storage", "response_fifo.storage"]
+reason = "FIFO words, read only below the synchronized Gray write pointer of the other domain"

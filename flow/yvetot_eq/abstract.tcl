@@ -27,6 +27,11 @@ foreach net [[ord::get_db_block] getNets] {
 if {$routed} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(TOP_PLATFORM)/rcx_patterns.rules
+    # Extraction alone leaves the timer without wires: the SPEF must be written and read back.
+    set spef $::env(TOP_VIEWS)/yvetot_tile_$corner.spef
+    write_spef $spef
+    file delete yvetot_tile.totCap
+    read_spef $spef
     puts "parasitics extracted from the routed tile"
 } else {
     set_wire_rc -clock -layer M5

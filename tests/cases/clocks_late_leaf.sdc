@@ -1,5 +1,5 @@
-# The leaf buffer of the first register by name made 250 ps slow, as a resistive via on its
-# output would make it. The rest of the tree is unchanged.
+# The leaf buffer of the first register by name is given 250 ps of delay in place of its own,
+# as a resistive via on its output would. The rest of the tree is unchanged.
 foreach clocks_case_pin [sta::sort_by_full_name [all_registers -clock_pins]] {
     set clocks_case_leaf [get_pins -of_objects [get_nets -of_objects $clocks_case_pin] \
         -filter "direction == output"]

@@ -9,7 +9,7 @@ if {$start < 0 || $end < 0} {
     error "$::env(CASE_VIEW) has no pin coef_east_out\[37\]"
 }
 set block [string range $text $start [expr {$end - 1}]]
-if {![string match {*related_pin : "coef_west_in[37]"*} $block]} {
+if {[string first {related_pin : "coef_west_in[37]"} $block] < 0} {
     error "coef_east_out\[37\] has no arc from coef_west_in\[37\]"
 }
 

@@ -15,7 +15,9 @@ in its own folder under `build/checks/`.
 
 The limits, with their reasons, are set once in `timing_limits.tcl`. Every session is a
 single-corner OpenSTA run (`sta`, two threads), and a session that stops, times out or cannot
-read an input fails its check.
+read an input fails its check. A session also fails on any warning in its log, such as a SPEF
+line that names no pin or an SDC object that is not found. Warning 1212 alone is let through,
+because the kit libraries give it for timing groups on output ports, which OpenSTA skips.
 
 ## Inputs
 
@@ -28,10 +30,10 @@ one network, so a lane sees the driver's wire inside one tile, the channel and t
 wire inside the next. Every driver that has a load must be annotated, or the session fails.
 
 The kit's ICG cells put a condition on the falling clock arc that OpenSTA also applies to the
-rising one, so a gate held open by `scan_en` passes no rising edge. In shift mode 103 of the
-tile's registers then drop out of timing. Each session reads the sequential libraries from a
-copy without that condition, as sign-off does, and fails where a register still gets no
-clock edge.
+rising one, so a gate held open by `scan_en` passes no rising edge, and in shift mode the
+registers behind the tile's coefficient gate drop out of timing. Each session reads the
+sequential libraries from a copy without that condition, as sign-off does, and fails where a
+register still gets no clock edge.
 
 Results depend on the hashed content of their inputs, so a check is rerun only when an input
 changes, and it never rebuilds the flow's products.
@@ -77,12 +79,14 @@ Arrivals are of the rising edge at the register clock pin, midway between early 
 the OCV derate drops out. They count from the first cell input on the clock port's net. The
 driving cell that the SDC puts on the port belongs to the driver, and it adds about 30 ps at
 SS. Clock gates are part of the tree and are not counted as registers. Insertion delay is the
-latest arrival and skew the latest less the earliest, over every register of a clock: the
-tile's registers for the tile alone, and every register of the block, tiles included, for
-`clk` and `hclk` flat. Where the SDC sets a clock slew limit (`set_max_transition` on a clock
-or on the design, not `-data_path` alone), the slew at every pin of the tree is read against
-it; the mode SDCs set none, which the report notes. The tile clk pin arrivals come from the
-top netlist with the tile views at each corner, against the top tree's budget and match.
+latest arrival and skew the latest less the earliest, over every register of a clock. For
+the tile alone that is the tile's registers, and flat it is every register of the block,
+tiles included, for `clk` and `hclk` alike. Where the SDC sets a clock slew limit
+(`set_max_transition` on a clock or on the design, unless `-data_path` alone), the slew at
+every pin of the tree is read against it. The mode SDCs set none at present, and the report
+says so. The tile clk pin arrivals come from the
+top netlist with the tile views at each corner, and are held to the top tree's budget and
+match.
 
 Port budgets play no part in clock arrivals, so these sessions read the SDC as before the
 tree, which spares the mean-arrival search over every register.
@@ -92,15 +96,33 @@ tree, which spares the mean-arrival search over every register.
 Each check has a bad case and a target that passes only when the check rejects the case for
 its planted reason.
 
-| Target | Case | Planted fault |
-|---|---|---|
-| `make test-flat-timing` | `tests/cases/flat_ctrl_lane_open_via.spef` | a 30 kohm via on tile 7's `ctrl_east_out[1]`; the worst setup path must run through it |
-| `make test-correlation` | `tests/cases/correlation_slow_coef_arc.tcl` | the SS view's `coef` lane 37 feedthrough 20 ps slower |
-| `make test-clocks` | `tests/cases/clocks_late_leaf.sdc` | one leaf buffer of the tile tree 250 ps slow |
-| | `tests/cases/clocks_slew_limit.sdc` | a clock slew limit that the tile tree does not meet |
+| Target | Case | Planted fault | Also required |
+|---|---|---|---|
+| `make test-flat-timing` | `tests/cases/flat_ctrl_lane_shorted.spef` | 1 pF more on tile 7's `ctrl_east_out[1]` | the worst setup path runs through it |
+| `make test-correlation` | `tests/cases/correlation_slow_coef_arc.tcl` | the SS view's `coef` lane 37 feedthrough 20 ps slower | only `coef` lane 37 pins move from the clean run |
+| `make test-clocks` | `tests/cases/clocks_late_leaf.sdc` | one leaf buffer of the tile tree given 250 ps of delay | the tile's insertion fails |
+| | `tests/cases/clocks_slew_limit.sdc` | a clock slew limit that the tile tree does not meet | the tree slew fails |
 
 The bad cases run on the real inputs: one flat session at SS for flat timing, the SS view
 session against the flat results for correlation, and the tile alone at SS for the clocks.
+The clean design may already fail flat timing or correlation, so a FAIL verdict alone proves
+nothing there. The flat timing case must also put the planted net on the worst setup path,
+and the correlation case compares each pin's setup difference with the clean SS run, where
+only `coef` lane 37 pins may move by more than 10 ps.
+
+## Running
+
+A flat session takes about ten minutes and 6 GB, most of it spent reading the sixteen copies
+of the tile SPEF and on the first timing update. A session on the tile alone or on the views
+takes under a minute. Threads help little, so the full set is best run four sessions at a
+time with one thread each:
+
+    make -k -j4 TIMING_THREADS=1 flat-timing correlation clocks test-flat-timing
+    make test-correlation test-clocks
+
+`test-correlation` builds the clean SS correlation result as well, so it must not run beside
+`correlation`. A script under `checks/` must not be edited while a session runs, because
+OpenSTA reads a script line by line as it goes.
 
 ## Not covered
 
