@@ -675,7 +675,7 @@ Clock plan
 ``clk`` enters on the west edge at mid-height. Each tile takes ``clk`` on its own west edge
 at mid-height, so the sixteen tile pins lie on one line, one tile pitch apart, each 2.16 um
 east of the centre of its channel. The tree is built from LVT buffers fixed in the channels
-at clock height, on double-width, double-spaced M6 and M7:
+at clock height, on triple-width, double-spaced M6 and M7:
 
 * The trunk runs from the pin along the middle of the block to channel 8, with a ``BUFx24``
   repeater in channels 0, 4 and 8. It is common to every sink.
@@ -743,3 +743,22 @@ unconstrained endpoints.
 The flow reads the ``func`` file with ``scan_en`` and ``test_mode`` left free, so that shift
 paths get hold repair as well. Both inputs switch only in test, so their paths are held to the
 shift period there.
+
+RTL freeze
+----------
+
+The RTL is frozen from commit 3bcda1b on. Both levels have been routed to GDS from it and
+signed off in full once (with failures, as the runs record). The outline that the 53 % tile
+utilization gives, derived in the tile and block outline sections above, is:
+
+================ ==================== ==============
+Level            Outline (um)         Area (um2)
+================ ==================== ==============
+Tile             44.928 x 164.160     7,375.4
+Top region       24.192 x 164.160     3,971.4
+Block (die)      820.800 x 168.480    138,288.4
+================ ==================== ==============
+
+A later change to the RTL needs a reason from a report, a review finding or a failing test.
+One is known: sign-off's crossings check finds the raw ``rst_n`` on the enables of the compute
+domain's clock gates, which should take the synchronized reset.

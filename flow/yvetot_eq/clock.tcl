@@ -162,8 +162,9 @@ foreach iterm $top_loads {
 puts "[llength $tree_nets] trunk and tree nets, [llength $top_loads] top loads on the root"
 
 # WIRES
-# Trunk and tree run on M6 and M7 at double width and spacing.
-create_ndr -name clock_double -spacing {M6 0.064 M7 0.064} -width {M6 0.064 M7 0.064}
+# Trunk and tree run on M6 and M7 at triple width and double spacing. The deck forbids a jog
+# of an even multiple of the minimum width, which double width gave 22 times on M6.
+create_ndr -name clock_double -spacing {M6 0.064 M7 0.064} -width {M6 0.096 M7 0.096}
 foreach net $tree_nets {
     assign_ndr -ndr clock_double -net [$net getName]
     if {$net ne $top_root} {

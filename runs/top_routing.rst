@@ -1,0 +1,108 @@
+Top clock tree and routing
+==========================
+
+Tree 1: repeaters every second channel
+--------------------------------------
+
+The first tree followed the plan as written: a ``BUFx12f`` repeater in channels 0, 2, 4, 6
+and 8, the balanced tree below channel 8, and the top's root hanging from the leaf that feeds
+tile 0. With placement parasitics at SS the tile pins sat at 486 to 503 ps, twice the budget
+of 250 ps, and the top's registers at 642 ps on average. Each 98 um trunk segment cost a
+whole buffer delay.
+
+Tree 2: three BUFx24 repeaters
+------------------------------
+
+The trunk now has a ``BUFx24`` in channels 0, 4 and 8, and the second level (channels 4 and
+12, 197 um from channel 8) gets the same cell. The tile pins came 43 ps earlier:
+
+::
+
+    slow  tile clk arrivals (ps): 460.2 445.7 456.3 445.2 ... 454.6 443.5
+    slow  latest 460.2, spread 16.6, top registers mean 600.2
+    fast  latest 321.8, spread 16.8, top registers mean 403.1
+
+The path report shows where the time goes. Each 197 um stretch of M6 costs 50 to 60 ps of
+wire at SS on top of the buffer, since the estimate takes the tree's wires at single width.
+
+The top's registers then sat 80 to 90 ps after the tile pins at FF, and hold failed at the
+ports, where neither the samples nor the decisions may carry a buffer. The decisions that
+tile 15 drives out read -15.7 ps at FF, against a budget counted from the top's registers:
+
+::
+
+    270.3 ^ u_tile[15].tile/clk (yvetot_tile)
+    381.4 ^ u_tile[15].tile/decision_out[3] (yvetot_tile)
+    389.2 ^ engine.coefficient[9].acc[14]$_SDFF_PP0_/CLK   (reference of the budget)
+    -15.7   slack (VIOLATED)
+
+The samples into the tiles pull the other way. Later top registers help them and hurt the
+decisions by the same amount, and at FF the window between the two was only a few ps wide.
+
+Trees 3 and 4: top root one level up, balanced on the port hold slacks
+----------------------------------------------------------------------
+
+The top's root now hangs from the third level (channel 2), and the flow adds delay buffers
+ahead of it while the worse of the two FF hold slacks improves. With the root in channel 0
+(tree 3) the extra 98 um of wire on the branch of tiles 0 to 3 spread the tile pins over
+20.6 ps at FF. With the root in channel 2 (tree 4) the flow kept no delay buffer:
+
+::
+
+    FF hold: decisions out 4.9 ps, samples in -1.7 ps
+    delay buffer 1: FF hold: decisions out -5.0 ps, samples in 8.7 ps
+    delay buffer 1 taken out again
+
+============================== ========== ========== ========== ==========
+Figure (placement parasitics)  Tree 1     Tree 2     Tree 3     Tree 4
+============================== ========== ========== ========== ==========
+Latest tile pin, SS (ps)       503.0      460.2      467.5      458.4
+Tile pin spread, SS / FF (ps)  16.8 / 17.0 16.6 / 16.8 23.9 / 20.6 14.8 / 14.0
+Top register mean, SS (ps)     642.3      600.2      605.2      585.1
+Top register mean, FF (ps)     428.5      403.1      401.3      393.6
+============================== ========== ========== ========== ==========
+
+After the tree's repair (467 hold buffers), tree 4 read -5.8 ps of setup at SS and -7.3 ps
+of hold at FF, the latter on the decisions of tile 15 once the budget's reference had moved.
+
+Route A: tree 4 to GDS
+----------------------
+
+Tree 4 went through global routing (no overflow, M4 the busiest layer at 19 %), repair at
+global route, detailed routing (0 violations after 41 passes, 27 minutes at 12 threads),
+fill and the final views. The first attempt lost its 27 minutes of detailed routing to a
+filler list that held only LVT cells (DPL-0050), and the routed database is now written
+before the fill. The flow's own report on the extracted layout:
+
+::
+
+    extracted, slow: setup WNS -13.5 TNS -164.4, hold WNS 18.9 TNS 0.0 (ps)
+    extracted, fast: setup WNS 119.1 TNS 0.0, hold WNS -8.3 TNS -198.4 (ps)
+
+Sign-off (``build/signoff/yvetot_eq``, 47 minutes at ``-j 10``) passed 20 checks and failed
+ten: structure, crossings, equiv, rtl, ir, drc, slack, electrical, levels and record. The
+failures and their causes are in signoff/pending. Three came from the configuration and were
+mended without a new layout (``htrans[0]`` listed as unread, the FIFO pointers, words and
+resets listed as crossings), and the rerun of those two checks left one real finding: the raw
+``rst_n`` reaches the compute domain's clock-gate enables.
+
+The timing checks of our own then showed that the tile views were wrong. The abstract script
+extracted the tile but never read the wires back, so the views had no wire delay at all. The
+tile's mean register latency at SS read 107.5 ps in the view and 144.3 ps with the wires, and
+the correlation with flat timing was off by up to 447 ps on the 16-tile broadcast lanes. Route
+A was placed, balanced and signed off against those views. Its results stand as a record only.
+
+Route B: views with wires, triple-width clock
+---------------------------------------------
+
+The views were written again with the extracted wires, and the top was placed anew from the
+same floorplan. With the true tile latency the port hold window at FF opened to about 34 ps,
+and the balance kept four delay buffers ahead of the top root:
+
+::
+
+    FF hold: decisions out 51.7 ps, samples in -17.9 ps
+    delay buffer 4: FF hold: decisions out 15.0 ps, samples in 19.4 ps
+
+The clock rule became triple width, since the deck forbids a jog of an even multiple of the
+minimum width (M6.W.3, 22 markers in route A).

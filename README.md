@@ -7,73 +7,94 @@ hardened tile, `yvetot_tile`, three symbols each, placed west to east. A top reg
 end of `yvetot_eq` holds the AHB-Lite port, the coefficient banks and the sign-error LMS
 adaptation engine.
 
-![Placed block, sixteen tiles and the top region at the west end](doc/images/yvetot_eq_placed.png)
+![Routed block, sixteen tiles and the top region at the west end](doc/images/yvetot_eq_routed.png)
 
-The placed tile (earlier 47.52 um outline) is in [doc/images/yvetot_tile_placed.png](doc/images/yvetot_tile_placed.png).
+The placed block and tile are in [doc/images/yvetot_eq_placed.png](doc/images/yvetot_eq_placed.png)
+and [doc/images/yvetot_tile_placed.png](doc/images/yvetot_tile_placed.png).
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (datapath, pipeline, adaptation,
-resets, floorplan) and [doc/interface.rst](doc/interface.rst) (ports, registers, collisions).
-The review of the plan and the tests that cover each finding are in
+resets, floorplan, clock plan) and [doc/interface.rst](doc/interface.rst) (ports, registers,
+collisions). The review of the plan and the tests that cover each finding are in
 [doc/design_review.rst](doc/design_review.rst), and the runs that decided something are in
 [runs/](runs/).
 
 ## Status
 
-The design is **not signed off**. The tile is routed to GDS at its 53 % outline and its whole
-sign-off run (`build/signoff/yvetot_tile`, commit 29b6172) fails one check only: one coef
-feedthrough is 0.4 ps late at SS. The top is placed; its clock tree, routing, GDS and sign-off
-are open. Figures below name their run, listed in [runs/index.rst](runs/index.rst).
+The design is **not signed off**. Both levels are routed to GDS and have a whole sign-off run
+on record. The RTL is frozen (see below).
 
 | Item | State |
 |---|---|
-| Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done |
-| Testbench, 12 runs (a `test_mode` run added), passes under `signoff` | done |
-| Mutants | pass, 30 of 30 and 20 of 20 caught, no survivor |
+| Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done, frozen |
+| Testbench, 12 runs, passes under `signoff` | done; the workload now also drives every lane-map entry |
+| Mutants | top: 30 of 30 and 20 of 20 caught; tile: every mutant caught after the testbench change (`build/signoff/mutant_dev`) |
 | Coverage (signoff) | top 100 % lines, 99.2 % branches; tile 100 % and 100 % |
-| Tile to GDS, whole sign-off run | done, SIGNOFF FAIL on `slack` only (listed in signoff/pending) |
-| Scan shift simulation (`make scan-tile`, `make scan-top`) | tile final netlist: 32 segments pass; top: run on a netlist written from the placed top only |
-| SLVT, utilization and pin-pair check (`make check-layout`) | tile final database: pass; top final database does not exist yet |
-| Top clock tree, routing, GDS, sign-off; tile views from the routed tile | open |
-| Flat timing, Liberty correlation, clock measurement scripts (`checks/`) | written, not yet run on final databases |
-| RTL freeze | not declared |
+| Tile to GDS, whole sign-off run (commit 29b6172) | SIGNOFF FAIL on `slack` only, 0.4 ps |
+| Top to GDS, whole sign-off run (route A, commit 3bcda1b) | SIGNOFF FAIL on ten checks, listed in signoff/pending |
+| Scan shift simulation on both final netlists | pass: 32 tile segments; 16 top chains of 2,950 to 2,967 flops |
+| SLVT, utilization, pin pairs (`make check-layout`) on both final databases | pass |
+| Flat timing, view correlation, clock trees (`checks/`, run on route A) | all three FAIL, figures below |
+| Lanes straight across the channels (`make check-lanes-top`) | FAIL: 5,169 of 9,283 lane nets jog through M3 |
+
+Route A was placed and balanced against tile views written without the tile's wires (see
+[runs/top_routing.rst](runs/top_routing.rst)). The views are mended, and route B, the top
+placed again against them, is the current flow's result where it is named below.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decisions per cycle | 48 | 48 | tile sign-off, bench |
-| Adaptation loop | at most 66 cycles | 37 | tile sign-off, bench |
-| Tile setup slack, SS, routed, both modes | at least 0 | -0.37 ps (one endpoint of 620) | tile route 2 sign-off |
-| Tile hold slack, routed | at least 0 | +4.4 ps | tile route 2 sign-off |
+| Decisions per cycle | 48 | 48 | top route A sign-off, bench |
+| Adaptation loop | at most 66 cycles | 37 | top route A sign-off, bench |
+| Tile setup slack, SS, both modes | at least 0 | -0.37 ps (one endpoint of 620) | tile route 2 sign-off |
+| Tile hold slack | at least 0 | +4.4 ps | tile route 2 sign-off |
 | Tile DRC, LVS (metal trace), IR drop, clocks, electrical | pass | pass | tile route 2 sign-off |
+| Top setup slack, SS (tiles by their views) | at least 0 | -197 ps, `scan_in` into hclk flops; -13.5 ps in the flow's own report | top route A sign-off |
+| Top hold slack, FF | at least 0 | -3.0 ps on `scan_in[8]` | top route A sign-off |
+| Top IR drop | at most 2 % | 2.26 % VDD, 2.84 % VSS | top route A sign-off |
+| Flat setup / hold, SS / FF | at least 0 | -190.1 ps / -27.9 ps | `make flat-timing`, route A |
+| Tile view against flat timing | within 10 ps | up to 447 ps (views without wires) | `make correlation`, route A |
+| Tile insertion delay / skew, SS | 350 / 80 ps | 173.7 / 31.7 ps | `make clocks`, tile route 2 |
+| Block insertion delay / skew, SS | 595 / 100 ps | 582.0 / 74.0 ps | `make clocks`, route A |
+| Block pin to tile pin (plan) | at most 250 ps, matched within 20 ps | 384.1 ps, spread 14.5 ps at SS | `make clocks`, route A |
 | Tile utilization | 53 % | 52.6 % routed | tile route 2 |
-| Tile outline | full-height strip | 44.928 x 164.16 um | tile route 2 |
-| Block outline | about 5:1 | 820.8 x 168.48 um die, 4.87:1 (placed top) | top floorplan on tile route 2 |
-| SLVT share | at most 25 % | tile 1.8 %, block 1.9 % (top from placement) | check-layout |
-| Tile power, TT | none set | 19.3 mW | tile route 2 sign-off |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | signoff mutants, bench with test_mode |
-| Top placed WNS, tile as a placed abstract | no worse than -45 ps | +18.2 ps, TNS 0 | top placement 2 (47.52 um tile) |
+| Outline | tile 44.928 x 164.16 um, about 5:1 block | die 820.8 x 168.48 um, 4.87:1 | top route A |
+| SLVT share | at most 25 % | tile 1.8 %, top region 8.1 %, block 1.9 % | check-layout, route A |
+| Power, TT | none set | tile 19.3 mW, block 314.8 mW | sign-off, tile route 2 and top route A |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | top route A sign-off |
+
+## RTL freeze
+
+The RTL is frozen as of commit 3bcda1b. The outline that the 53 % tile utilization gives is
+44.928 x 164.16 um for the tile, a top region of 24.192 x 164.16 um at the west end, and a
+block die of 820.8 x 168.48 um (138,288 um2), as derived in the plan's tile and block outline
+sections. A later RTL change needs a reason from a report, a review finding or a failing test.
+The crossings check has already given one: the raw `rst_n` reaches clock-gate enables.
 
 Known weaknesses:
 
-- `coef_east_out[66]` misses its 40 ps feedthrough budget by 0.4 ps at SS. The lane buffer
-  sits at its input pin and drives the whole tile width; no other drive was faster.
-- The top has no routed layout. Its clock tree met the plan's 250 ps to the tile pins in no
-  run yet, and its registers stood about 720 ps after the block's clock pin at SS in the
-  latest trial, over the 595 ps limit.
-- The tile views used by the top come from the placed tile in the committed flow, without
-  the tile's clock tree, so tile outputs read about 150 ps early.
-- The top scan simulation ran on a netlist written from the placed top, not a final one.
-- The four-state, scan and layout checks each have planted bad cases; the flat timing,
-  correlation and clock scripts have bad cases written but not yet run.
-- `ahb_port.v` line 77 (staying in PUSH with the command FIFO full) is not covered; no legal
-  input was found that fills the FIFO, and no exclusion is set.
+- `coef_east_out[66]` misses its 40 ps feedthrough budget in the tile by 0.4 ps at SS, so the
+  top's levels check fails too.
+- The top clock tree misses the plan's 250 ps from the block pin to the tile pins (384 ps at
+  SS on route A). The plan's T-shaped leaf routes are not drawn, so odd tiles see the clock
+  about 11 ps before even ones.
+- Route A's tile views had no wire delay. Flat timing and the correlation above come from
+  that layout.
+- `scan_in` is timed against the clk mean arrival in the func SDC, which puts 600 ps of
+  latency on the crossing bound into the chains' first hclk flops.
+- The sample and decision ports reach the tile pins with no buffer, which sign-off's
+  electrical check rejects. Top IR drop is over 2 %.
+- The raw `rst_n` reaches the compute domain's clock-gate enables (crossings).
+- Sign-off's equiv and rtl checks compare tile 0's scan inputs with the RTL, which cannot
+  know the inserted chains; the scan simulation stands in (`tool:` rows in signoff/pending).
+- 5,169 lane nets jog through M3 where the plan draws them straight on M4.
+- `ahb_port.v` line 77 (staying in PUSH with the command FIFO full) is not covered; no
+  exclusion is set.
 - The bad case for the `test_mode` run (tests/cases/yvetot_crossing_control_test_hresetn.v)
-  has no make target yet.
+  has no make target yet. `make test-correlation` has been seen to fail only on a stand-in top.
 - Three flops of the tile's product clamp (`saturated[7]` of lag 0) are held by a tie cell.
-  Sign-off's structure and constrained checks passed on the routed tile.
-- CI runs the tile and top flows through placement and the mutants, so it takes about an
-  hour, well beyond the 20-minute aim.
+- CI runs the tile and top flows through placement and the mutants, so it takes about 40
+  minutes, beyond the 20-minute aim.
 
 ## Using the repository
 
@@ -95,7 +116,11 @@ Other targets:
 | `make abstract-tile`, `make place-top`, `make check-top`, `make early-top` | the same for the top |
 | `make cts-tile`, `make route-tile`, `make final-tile` | tile clock tree, routing, fill, GDS |
 | `make signoff-tile` | the tile to GDS, then `signoff run` on it |
-| `make signoff` | both levels and the own scripts; the top's steps do not run yet |
+| `make cts-top`, `make route-top`, `make final-top` | top clock tree, routing and fill, final views and the merged GDS |
+| `make check-lanes-top`, `make check-clock-top`, `make picture-route-top` | straight lanes, tile clock arrivals on the extracted top, layout picture |
+| `make signoff-top` | the top to GDS, then `signoff run` on it |
+| `make flat-timing`, `make correlation`, `make clocks` | flat timing, tile views against flat timing, clock trees (`checks/timing.md`) |
+| `make signoff` | both levels, the sign-off command on each and the project's own scripts |
 | `make scan-tile`, `make scan-top`, `make test-scan` | scan shift simulation and its bad cases |
 | `make check-layout`, `make test-check-layout` | SLVT share, tile utilization, pin pairs |
 | `make function` | `signoff run --only lock,design,bench,mutants` on the top |
