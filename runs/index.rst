@@ -18,9 +18,14 @@ tile placement 3 (T = 8)   6bd1338   placement      +0.1      0          +1.6   
 top placement 2 (T = 8)    6bd1338   placement      +18.2     0          +15.5   n/a    n/a   130,125     placement
 tile route 1 (47.52 um)    29b6172*  GDS, sign-off  -2.1      -3.3       +5.9    0      0     3,723       routing
 tile route 2 (44.928 um)   29b6172   GDS, sign-off  -0.4      -0.4       +4.4    0      0     3,716       routing
+top route A (tree 4)       3bcda1b*  GDS, sign-off  -197.3    -1,464     -3.0    0      0     120,147     top_routing
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
-The run marked * used that commit's flow with the earlier outline (see its record).
+The tile run marked * used that commit's flow with the earlier outline (see its record). Top
+route A ran on the flow of 3bcda1b but with tile views written without the tile's wires; its
+area is the flow's design area, tiles included, and its slack is sign-off's with the tiles by
+those views. Thread counts: clock tree 6, routing and final 12; the placement came from an
+earlier run whose count was not recorded.
 
 The records:
 
@@ -28,3 +33,4 @@ The records:
 * ``sweep.rst``: cell counts for ``FFE_TAPS`` 5 to 9 and the choice of 8.
 * ``placement.rst``: the first placements of the tile and the top.
 * ``routing.rst``: the tile to GDS and sign-off, twice, and the outline derived again.
+* ``top_routing.rst``: the top's clock tree trials, route A to GDS and sign-off, and route B.
