@@ -106,3 +106,22 @@ and the balance kept four delay buffers ahead of the top root:
 
 The clock rule became triple width, since the deck forbids a jog of an even multiple of the
 minimum width (M6.W.3, 22 markers in route A).
+
+Route B then ran through the same stages (clock tree at 10 threads with 499 hold buffers,
+routing at 10 threads with 66 more, detailed routing clean in 25 minutes, final views at 14).
+The flow's own reports:
+
+================================= ================== ==================
+Figure                            Route A            Route B
+================================= ================== ==================
+Tile views                        without wires      extracted wires
+Delay buffers ahead of top root   0                  4
+Setup WNS, SS, global route       -25.2 ps           -12.6 ps
+Setup WNS / TNS, SS, extracted    -13.5 / -164.4 ps  -11.0 / -227.3 ps
+Hold WNS, FF, extracted           -8.3 ps            +5.3 ps
+Detailed route violations         0                  0
+Wire length                       164,228 um         163,045 um
+================================= ================== ==================
+
+The lane check still fails on route B (5,183 of 9,283 lane nets jog through M3), and the
+layout checks pass (SLVT 7.3 % in the top region, 1.9 % in the block).

@@ -30,38 +30,39 @@ on record. The RTL is frozen (see below).
 | Mutants | top: 30 of 30 and 20 of 20 caught; tile: every mutant caught after the testbench change (`build/signoff/mutant_dev`) |
 | Coverage (signoff) | top 100 % lines, 99.2 % branches; tile 100 % and 100 % |
 | Tile to GDS, whole sign-off run (commit 29b6172) | SIGNOFF FAIL on `slack` only, 0.4 ps |
-| Top to GDS, whole sign-off run (route A, commit 3bcda1b) | SIGNOFF FAIL on ten checks, listed in signoff/pending |
-| Scan shift simulation on both final netlists | pass: 32 tile segments; 16 top chains of 2,950 to 2,967 flops |
+| Top to GDS, whole sign-off run (route B, recorded in runs/signoff.csv) | SIGNOFF FAIL, every failure listed in signoff/pending |
+| Scan shift simulation on both final netlists | pass: 32 tile segments; 16 top chains of 2,950 to 2,967 flops (route B) |
 | SLVT, utilization, pin pairs (`make check-layout`) on both final databases | pass |
 | Flat timing, view correlation, clock trees (`checks/`, run on route A) | all three FAIL, figures below |
-| Lanes straight across the channels (`make check-lanes-top`) | FAIL: 5,169 of 9,283 lane nets jog through M3 |
+| Lanes straight across the channels (`make check-lanes-top`) | FAIL: 5,183 of 9,283 lane nets jog through M3 (route B) |
 
 Route A was placed and balanced against tile views written without the tile's wires (see
 [runs/top_routing.rst](runs/top_routing.rst)). The views are mended, and route B, the top
-placed again against them, is the current flow's result where it is named below.
+placed again against them from commit ca34b4f, is the current result. The own timing checks
+ran on route A only.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decisions per cycle | 48 | 48 | top route A sign-off, bench |
-| Adaptation loop | at most 66 cycles | 37 | top route A sign-off, bench |
+| Decisions per cycle | 48 | 48 | top route B sign-off, bench |
+| Adaptation loop | at most 66 cycles | 37 | top route B sign-off, bench |
 | Tile setup slack, SS, both modes | at least 0 | -0.37 ps (one endpoint of 620) | tile route 2 sign-off |
 | Tile hold slack | at least 0 | +4.4 ps | tile route 2 sign-off |
 | Tile DRC, LVS (metal trace), IR drop, clocks, electrical | pass | pass | tile route 2 sign-off |
-| Top setup slack, SS (tiles by their views) | at least 0 | -197 ps, `scan_in` into hclk flops; -13.5 ps in the flow's own report | top route A sign-off |
-| Top hold slack, FF | at least 0 | -3.0 ps on `scan_in[8]` | top route A sign-off |
-| Top IR drop | at most 2 % | 2.26 % VDD, 2.84 % VSS | top route A sign-off |
+| Top setup slack, SS (tiles by their views) | at least 0 | -259 ps on `scan_in` into hclk flops; -11.0 ps elsewhere | top route B sign-off |
+| Top hold slack, FF | at least 0 | -4.7 ps on `scan_in[8]`, 4 endpoints | top route B sign-off |
+| Top IR drop | at most 2 % | 2.26 % VDD, 2.84 % VSS | top route B sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -190.1 ps / -27.9 ps | `make flat-timing`, route A |
 | Tile view against flat timing | within 10 ps | up to 447 ps (views without wires) | `make correlation`, route A |
 | Tile insertion delay / skew, SS | 350 / 80 ps | 173.7 / 31.7 ps | `make clocks`, tile route 2 |
 | Block insertion delay / skew, SS | 595 / 100 ps | 582.0 / 74.0 ps | `make clocks`, route A |
 | Block pin to tile pin (plan) | at most 250 ps, matched within 20 ps | 384.1 ps, spread 14.5 ps at SS | `make clocks`, route A |
 | Tile utilization | 53 % | 52.6 % routed | tile route 2 |
-| Outline | tile 44.928 x 164.16 um, about 5:1 block | die 820.8 x 168.48 um, 4.87:1 | top route A |
-| SLVT share | at most 25 % | tile 1.8 %, top region 8.1 %, block 1.9 % | check-layout, route A |
+| Outline | tile 44.928 x 164.16 um, about 5:1 block | die 820.8 x 168.48 um, 4.87:1 | top route B |
+| SLVT share | at most 25 % | tile 1.8 %, top region 7.3 %, block 1.9 % | check-layout, route B |
 | Power, TT | none set | tile 19.3 mW, block 314.8 mW | sign-off, tile route 2 and top route A |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | top route A sign-off |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | top route A sign-off, `make function` on ffa638f |
 
 ## RTL freeze
 
@@ -76,18 +77,20 @@ Known weaknesses:
 - `coef_east_out[66]` misses its 40 ps feedthrough budget in the tile by 0.4 ps at SS, so the
   top's levels check fails too.
 - The top clock tree misses the plan's 250 ps from the block pin to the tile pins (384 ps at
-  SS on route A). The plan's T-shaped leaf routes are not drawn, so odd tiles see the clock
+  SS on route A). One port register of route B sits 48.2 ps from the port registers' mean at
+  SS, over sign-off's 45.2 ps. The plan's T-shaped leaf routes are not drawn, so odd tiles see the clock
   about 11 ps before even ones.
 - Route A's tile views had no wire delay. Flat timing and the correlation above come from
   that layout.
 - `scan_in` is timed against the clk mean arrival in the func SDC, which puts 600 ps of
   latency on the crossing bound into the chains' first hclk flops.
 - The sample and decision ports reach the tile pins with no buffer, which sign-off's
-  electrical check rejects. Top IR drop is over 2 %.
+  electrical check rejects. Up to 67 pins of the top exceed the 320 ps slew limit, since no
+  repair follows routing. Top IR drop is over 2 %.
 - The raw `rst_n` reaches the compute domain's clock-gate enables (crossings).
 - Sign-off's equiv and rtl checks compare tile 0's scan inputs with the RTL, which cannot
   know the inserted chains; the scan simulation stands in (`tool:` rows in signoff/pending).
-- 5,169 lane nets jog through M3 where the plan draws them straight on M4.
+- 5,183 lane nets jog through M3 where the plan draws them straight on M4.
 - `ahb_port.v` line 77 (staying in PUSH with the command FIFO full) is not covered; no
   exclusion is set.
 - The bad case for the `test_mode` run (tests/cases/yvetot_crossing_control_test_hresetn.v)
