@@ -19,13 +19,15 @@ top placement 2 (T = 8)    6bd1338   placement      +18.2     0          +15.5  
 tile route 1 (47.52 um)    29b6172*  GDS, sign-off  -2.1      -3.3       +5.9    0      0     3,723       routing
 tile route 2 (44.928 um)   29b6172   GDS, sign-off  -0.4      -0.4       +4.4    0      0     3,716       routing
 top route A (tree 4)       3bcda1b*  GDS, sign-off  -197.3    -1,464     -3.0    0      0     120,147     top_routing
+top route B (views fixed)  ca34b4f   GDS, sign-off  -259.4    -1,912     -4.7    0      0     120,147     top_routing
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
 route A ran on the flow of 3bcda1b but with tile views written without the tile's wires; its
 area is the flow's design area, tiles included, and its slack is sign-off's with the tiles by
 those views. Thread counts: clock tree 6, routing and final 12; the placement came from an
-earlier run whose count was not recorded.
+earlier run whose count was not recorded. Route B: placement 4, clock tree and routing 10,
+final 14. Its sign-off run is the one recorded in runs/signoff.csv.
 
 The records:
 

@@ -1,4 +1,19 @@
 name,figure,value
+yvetot_eq,bench_adapt_loop_cycles,37
+yvetot_eq,bench_decisions_per_cycle,48
+yvetot_eq,cell_area_um2,1518.97
+yvetot_eq,core_area_um2,134033
+yvetot_eq,die_area_um2,138288
+yvetot_eq,excepted_endpoints,6901
+yvetot_eq,exceptions,24
+yvetot_eq,hold_slack_ns,-0.004742
+yvetot_eq,max_delays_ns,14.057
+yvetot_eq,period_ns,0.9035
+yvetot_eq,power_mw,314.811
+yvetot_eq,setup_slack_ns,-0.25939
+yvetot_eq,synth_cells,9937
+yvetot_eq,timed_endpoints,19399
+yvetot_eq,wire_length_um,163046
 yvetot_tile,bench_adapt_loop_cycles,37
 yvetot_tile,bench_decisions_per_cycle,48
 yvetot_tile,cell_area_um2,3715.96

@@ -125,3 +125,20 @@ Wire length                       164,228 um         163,045 um
 
 The lane check still fails on route B (5,183 of 9,283 lane nets jog through M3), and the
 layout checks pass (SLVT 7.3 % in the top region, 1.9 % in the block).
+
+Sign-off of route B (``build/signoff/yvetot_eq``, 38 minutes at ``-j 14``, recorded) passed
+20 checks. DRC is clean of M6.W.3 now. What fails, with the figures, is in signoff/pending:
+
+::
+
+    SIGNOFF FAIL yvetot_eq (not signed off): 20 passed; failed: crossings, drc, clocks,
+      electrical; open: equiv, rtl, ir, slack, levels
+
+The drc and crossings failures were two rows of signoff/pending that no longer matched (the
+M6.W.3 row, and the rst_n finding under the wrong item name), and the electrical and clocks
+failures were misses that had no row yet: slew over 320 ps at TT and FF as well as SS, and
+one port register 48.2 ps from the mean at SS. The rows now match. Setup at SS reads
+-259 ps on ``scan_in`` and -11.0 ps elsewhere, hold at FF -4.7 ps on ``scan_in[8]``.
+
+Not run on route B: the flat timing, correlation and clock scripts of ``checks/`` (run on
+route A only), and the lane check's bad case.

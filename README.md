@@ -53,6 +53,7 @@ ran on route A only.
 | Top setup slack, SS (tiles by their views) | at least 0 | -259 ps on `scan_in` into hclk flops; -11.0 ps elsewhere | top route B sign-off |
 | Top hold slack, FF | at least 0 | -4.7 ps on `scan_in[8]`, 4 endpoints | top route B sign-off |
 | Top IR drop | at most 2 % | 2.26 % VDD, 2.84 % VSS | top route B sign-off |
+| Top DRC, LVS (metal trace), bench, coverage, gatesim, mutants | pass | pass | top route B sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -190.1 ps / -27.9 ps | `make flat-timing`, route A |
 | Tile view against flat timing | within 10 ps | up to 447 ps (views without wires) | `make correlation`, route A |
 | Tile insertion delay / skew, SS | 350 / 80 ps | 173.7 / 31.7 ps | `make clocks`, tile route 2 |
@@ -61,7 +62,7 @@ ran on route A only.
 | Tile utilization | 53 % | 52.6 % routed | tile route 2 |
 | Outline | tile 44.928 x 164.16 um, about 5:1 block | die 820.8 x 168.48 um, 4.87:1 | top route B |
 | SLVT share | at most 25 % | tile 1.8 %, top region 7.3 %, block 1.9 % | check-layout, route B |
-| Power, TT | none set | tile 19.3 mW, block 314.8 mW | sign-off, tile route 2 and top route A |
+| Power, TT | none set | tile 19.3 mW, block 314.8 mW | sign-off, tile route 2 and top route B |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 20 of 20 | top route A sign-off, `make function` on ffa638f |
 
 ## RTL freeze
