@@ -53,8 +53,9 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/final.sha,\
 $(eval $(call content-stamp,$(TOP_STAMPS)/gds.sha,\
     $(call top-hash,$(TOP_FLOW)/gds.py $(TOP_TILE_GDS) $(TOP_CELL_GDS) $(TOP_LYT))))
 
-# The tile's databases are the tile flow's to build; a missing one stops the stamp.
-$(TOP_STAMPS)/floorplan.sha: $(TOP_TILE_LEF)
+# The tile's databases are the tile flow's to build; a missing one stops the stamp. Every
+# stage from the floorplan on reads all three views, though only placement hashes them.
+$(TOP_STAMPS)/floorplan.sha: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 $(TOP_STAMPS)/place.sha: $(TOP_TILE_LIBS)
 $(TOP_STAMPS)/cts.sha: $(TOP_TILE_LATENCIES)
 
