@@ -261,9 +261,11 @@ Resets
 ------
 
 ``rst_n`` resets the compute domain. It is asserted asynchronously and released through a
-two-stage synchronizer, built from plain flip-flops so that they can be scanned: the
-compute reset is ``rst_n`` low or the synchronizer not yet full. Functional flip-flops have
-synchronous resets. A reset register in the top feeds the ``ctrl`` lane, and each tile
+two-stage reset synchronizer whose flip-flops rst_n clears directly. The compute reset is the
+synchronizer's output, so rst_n reaches no other register and no clock-gate enable. These
+two flip-flops are the only ones with an asynchronous clear, which no scan flip-flop of the
+kit has, so they stay out of the scan chains. Functional flip-flops have synchronous resets.
+A reset register in the top feeds the ``ctrl`` lane, and each tile
 captures it, so all tiles leave reset on the same edge. When ``rst_n`` rises with setup
 before clock edge 1, the compute reset ends at edge 2 and the first beat taken is the one
 sampled at edge 3.
@@ -308,9 +310,13 @@ Modes and scan
 --------------
 
 ``func`` runs ``clk`` at 903.5 ps and ``hclk`` at 2.5 ns. ``shift`` runs both at 5.0 ns with
-``scan_en`` high. Every flip-flop is a scan flip-flop. There are 16 chains, each running
-east through one segment of every tile, looping at the east end and returning west through
-a second segment, with a lockup latch at each segment end. ``test_mode`` bypasses the reset
+``scan_en`` high. Every flip-flop is a scan flip-flop, except the first stage of each
+synchronizer and both stages of the compute reset synchronizer. There are 16 chains, each running east through one segment of every tile,
+looping at the east end and returning west through a second segment, with a lockup latch at
+each segment end. Back at the west edge of tile 0, each chain passes through a stripe of the
+top's flip-flops, first those on ``clk`` and then those on ``hclk``, each group closed by a
+lockup latch, before it reaches ``scan_out``. ``scan_in`` drives tile 0 directly, as in the
+RTL. ``test_mode`` bypasses the reset
 synchronizers so that scan controls both resets.
 
 ``scan_en`` reaches the tiles' scan flip-flops and clock gates as an unregistered buffered
@@ -626,11 +632,17 @@ Scan
 ~~~~
 
 Every flop of the top becomes a scan flop, except the first stage of each synchronizer, as in
-the tile. The top's flops join the 16 chains ahead of tile 0. Chain ``c`` runs from
-``scan_in[c]`` through stripe ``c`` of the top's flops, counted from the north, to
-``scan_west_in[c]`` of tile 0, which sits at the height of that stripe. Within a stripe the
-``hclk`` flops come first. A lockup latch closes each clock domain of a stripe, so a chain
+the tile, and the second stage of the compute reset synchronizer, which has an asynchronous
+clear. The top's flops join the 16 chains behind
+tile 0. Chain ``c`` enters tile 0 straight from ``scan_in[c]`` and, once back at the west
+edge, runs from ``scan_west_out[c]`` through stripe ``c`` of the top's flops, counted from
+the north, to ``scan_out[c]``. Tile 0 sits at the height of that stripe. Within a stripe the
+``clk`` flops come first. A lockup latch closes each clock domain of a stripe, so a chain
 changes clock only through a latch.
+
+The chains end in the top, rather than start there, so that every tile input keeps the
+function that the RTL gives it and only ``scan_out`` differs. The ``func`` constraints then
+time ``scan_in`` into tile 0 on ``clk``, and no ``hclk`` flop takes it.
 
 Power grid
 ~~~~~~~~~~
@@ -760,5 +772,13 @@ Block (die)      820.800 x 168.480    138,288.4
 ================ ==================== ==============
 
 A later change to the RTL needs a reason from a report, a review finding or a failing test.
-One is known: sign-off's crossings check finds the raw ``rst_n`` on the enables of the compute
-domain's clock gates, which should take the synchronized reset.
+Changes since the freeze:
+
+=================================== ================================================================
+Change                              Reason
+=================================== ================================================================
+Compute reset synchronizer with     Sign-off's crossings check on the first routed top found the raw
+asynchronous clear                  ``rst_n`` in 948 crossings, clock-gate enables among them,
+                                    because the compute reset was ``rst_n`` low or the synchronizer
+                                    not yet full. The reset is now the synchronizer's own output.
+=================================== ================================================================

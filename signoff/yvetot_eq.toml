@@ -76,6 +76,11 @@ from = ["compute_reset_sync.released", "crossing_control.hresetn_compute", "cros
 reason = "each reset is released through a two-stage synchronizer in the domain it resets"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "rst_n clears both stages of the compute reset synchronizer and reaches hclk through the two-stage synchronizer of its copy there; every other register takes the compute reset from those stages"
+
+[[crossing]]
 scheme = "qualified"
 from = ["command_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer of the other domain"

@@ -285,11 +285,14 @@ if {$open} {
 
 # SCAN
 
+# Synchronizer first stages stay plain, and so does the compute reset synchronizer, whose
+# asynchronous clear no scan flop has.
 set plain {}
 foreach inst [$block getInsts] {
-    if {[string match DFF* [[$inst getMaster] getName]] && ![string match {*sync*.stage1*} [$inst getName]]} {
-        lappend plain [$inst getName]
-    }
+    set name [$inst getName]
+    if {![string match DFF* [[$inst getMaster] getName]]} continue
+    if {[string match {*sync*.stage1*} $name] || [string match {compute_reset_sync.stage*} $name]} continue
+    lappend plain $name
 }
 set open_inputs 0
 foreach inst [scan::flops] {
