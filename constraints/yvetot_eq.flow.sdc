@@ -9,7 +9,3 @@ unset_case_analysis [get_ports test_mode]
 
 # Both switch only in test, where the clocks run at 5 ns, so their paths get that bound.
 set_max_delay 5000 -from [get_ports {scan_en test_mode}]
-# Each chain starts at the hclk flops, so scan_in meets hclk only while shifting, also at 5 ns.
-# Without this the clk to hclk bound of 903.5 ps would count the input delay from the mean clk
-# arrival on top.
-set_max_delay 5000 -from [get_ports {scan_in[*]}] -to [get_clocks hclk]

@@ -32,9 +32,11 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
     -pad_left 1 -pad_right 1
 
 # SCAN CHAINS
-# The top's flops join the sixteen chains ahead of tile 0. Chain c takes stripe c of the flops,
-# north first, from scan_in[c] to scan_west_in[c] of tile 0, which sits at that stripe's height.
-# hclk flops come first, and a lockup latch closes each clock domain.
+# The top's flops join the sixteen chains behind tile 0, where each chain has come back west.
+# Chain c takes stripe c of the flops, north first, from scan_west_out[c] of tile 0, which sits
+# at that stripe's height, to scan_out[c]. scan_in meets tile 0 straight, as in the RTL, so every
+# tile input keeps its RTL function and only the scan outputs change. The clk flops come first,
+# after the tile's own lockup latch, then the hclk flops, and a lockup latch closes each domain.
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {![llength [$net getBTerms]]} {
@@ -50,7 +52,7 @@ proc lockup {net tail name} {
     scan::connect $latch CLK [[$tail findITerm CLK] getNet]
     scan::connect $latch Q $output
     scan::place_at $latch {*}[scan::centre $tail]
-    return $output
+    return $latch
 }
 
 set flops [lmap entry [lsort -integer -decreasing -index 0 [lmap inst [scan::flops] {
@@ -59,23 +61,25 @@ set flops [lmap entry [lsort -integer -decreasing -index 0 [lmap inst [scan::flo
 set total [llength $flops]
 set first_tile [lindex [tiles_in_order] 0 1]
 for {set chain 0} {$chain < 16} {incr chain} {
-    # The chain starts from whatever drives tile 0's scan input now, port or placement buffer.
-    set tile_pin [$first_tile findITerm "scan_west_in\[$chain\]"]
+    # The chain ends on whatever tile 0's scan output drives now: the port's net.
+    set tile_pin [$first_tile findITerm "scan_west_out\[$chain\]"]
     set port_net [$tile_pin getNet]
     $tile_pin disconnect
+    set previous [scan::new_net "scan_return_$chain"]
+    $tile_pin connect $previous
 
     set stripe [lrange $flops [expr {$chain * $total / 16}] [expr {($chain + 1) * $total / 16 - 1}]]
     set host {}
     set compute {}
-    foreach inst [scan::snake $stripe east [pins::dbu 2]] {
+    foreach inst [scan::snake $stripe west [pins::dbu 2]] {
         if {[clock_source $inst] eq "hclk"} {
             lappend host $inst
         } else {
             lappend compute $inst
         }
     }
-    set previous $port_net
-    foreach group [list $host $compute] tag {host compute} {
+    set latch ""
+    foreach group [list $compute $host] tag {compute host} {
         if {![llength $group]} continue
         foreach inst $group {
             scan::connect $inst SI $previous
@@ -85,10 +89,13 @@ for {set chain 0} {$chain < 16} {incr chain} {
                 scan::connect $inst QN $previous
             }
         }
-        set previous [lockup $previous [lindex $group end] "scan_lockup_${tag}_$chain"]
+        set latch [lockup $previous [lindex $group end] "scan_lockup_${tag}_$chain"]
+        set previous [[$latch findITerm Q] getNet]
     }
-    $tile_pin connect $previous
-    puts [format "chain %2d: %3d hclk and %3d clk flops" $chain [llength $host] [llength $compute]]
+    # The last latch drives the port in place of its own net.
+    scan::connect $latch Q $port_net
+    odb::dbNet_destroy $previous
+    puts [format "chain %2d: %3d clk and %3d hclk flops" $chain [llength $compute] [llength $host]]
 }
 
 # Only now is every scan input driven, so unconstrained endpoints are looked for here.
