@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/setup.tcl
-load_design $build/5_2_route.odb
+load_design $build/5_3_eco.odb
 
 # FILLERS
 # The filler must match the threshold implant of the cells beside it, so every flavour is offered.

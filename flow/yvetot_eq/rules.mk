@@ -1,6 +1,6 @@
 include flow/yvetot_eq/config.mk
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 .PHONY: early-top check-top check-clock-top abstract-tile picture-top picture-route-top
 .PHONY: test-clock-top test-lanes-top test-gds-top check-lanes-top
 
@@ -9,6 +9,7 @@ floorplan-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
 cts-top: $(TOP_BUILD)/4_cts.odb
 route-top: $(TOP_BUILD)/5_route.odb
+eco-top: $(TOP_BUILD)/5_3_eco.odb
 final-top: $(TOP_BUILD)/6_final.gds
 abstract-tile: $(TOP_TILE_LEF) $(TOP_TILE_LIBS)
 picture-top: $(TOP_BUILD)/3_place.png
@@ -48,6 +49,9 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
 $(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS))))
+$(eval $(call content-stamp,$(TOP_STAMPS)/eco.sha,\
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/eco.tcl); \
+    $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/final.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/final.tcl)))
 $(eval $(call content-stamp,$(TOP_STAMPS)/gds.sha,\
@@ -98,8 +102,13 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_STAMPS)/cts.sha
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_STAMPS)/route.sha
 	$(call top-stage,$(TOP_BUILD)/5_route.log,$(TOP_OPENROAD) $(TOP_FLOW)/route.tcl)
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_FLOW)/fill.tcl
-	$(call top-stage,$(TOP_BUILD)/5_3_fill.log,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
+# The last misses are repaired on the extracted routed layout, and only the nets that the
+# repair touched are routed again.
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_STAMPS)/eco.sha
+	$(call top-stage,$(TOP_BUILD)/5_3_eco.log,$(TOP_OPENROAD) $(TOP_FLOW)/eco.tcl)
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_FLOW)/fill.tcl
+	$(call top-stage,$(TOP_BUILD)/5_4_fill.log,$(TOP_OPENROAD) $(TOP_FLOW)/fill.tcl)
 
 # Samples, decisions and direct lanes run straight.
 check-lanes-top: $(TOP_BUILD)/5_route.odb
