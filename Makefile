@@ -166,6 +166,7 @@ ci-tile: place-tile
 -include checks/rules.mk
 -include checks/layout.mk
 -include tests/scan/rules.mk
+-include tests/bench/rules.mk
 
 .PHONY: help
 help:
@@ -202,12 +203,22 @@ define run-steps
 	test $$failed -eq 0
 endef
 
-CI_STEPS := function xcheck test-xcheck ci-tile early-tile place-top check-top early-top
+# The function checks and the flows share nothing, so CI runs the two groups side by side,
+# each with its output kept together.
+CI_FUNCTION_STEPS := function xcheck test-xcheck test-bench-test-mode
+CI_FLOW_STEPS := ci-tile early-tile place-top check-top early-top
+
+.PHONY: ci-function ci-flow
+ci-function:
+	$(call run-steps,$(CI_FUNCTION_STEPS))
 
 # CI builds the tile through placement only, so the top's views come from the placed tile.
-ci: export TOP_TILE_DB = $(TILE_RESULTS)/3_place.odb
+ci-flow: export TOP_TILE_DB = $(TILE_RESULTS)/3_place.odb
+ci-flow:
+	$(call run-steps,$(CI_FLOW_STEPS))
+
 ci:
-	$(call run-steps,$(CI_STEPS))
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-flow
 
 # SIGN-OFF
 
