@@ -54,9 +54,10 @@ TILE_FLOORPLAN_TCL := flow/yvetot_tile/pre_floorplan.tcl flow/yvetot_tile/floorp
 TILE_PLACE_TCL := flow/yvetot_tile/post_global_place.tcl flow/yvetot_tile/post_resize.tcl \
                   flow/yvetot_tile/post_detail_place.tcl
 TILE_CTS_TCL := flow/yvetot_tile/clock.tcl flow/yvetot_tile/post_cts.tcl
+TILE_ROUTE_TCL := flow/yvetot_tile/pre_global_route.tcl flow/yvetot_tile/post_global_route.tcl
 
 # Each stamp takes the config's own sections: synthesis up to the floorplan, floorplan and
-# placement up to the clock tree, and the clock tree the rest.
+# placement up to the clock tree, then the clock tree and routing sections.
 config-section = sed -n '/^\# $(1)/,/^\# $(2)/p' $(TILE_CONFIG)
 $(eval $(call content-stamp,$(TILE_STAMPS)/synth.sha,\
     $(call hash-files,$(TILE_RTL)); sed -n '/^# FLOORPLAN/q;p' $(TILE_CONFIG); \
@@ -72,10 +73,12 @@ $(eval $(call content-stamp,$(TILE_STAMPS)/place.sha,\
 
 $(eval $(call content-stamp,$(TILE_STAMPS)/cts.sha,\
     cat $(TILE_STAMPS)/place.sha; \
-    $(call config-section,CLOCK TREE,END); \
+    $(call config-section,CLOCK TREE,ROUTING); \
     $(call hash-files,$(TILE_CTS_TCL))))
 $(eval $(call content-stamp,$(TILE_STAMPS)/route.sha,\
-    cat $(TILE_STAMPS)/cts.sha))
+    cat $(TILE_STAMPS)/cts.sha; \
+    $(call config-section,ROUTING,END); \
+    $(call hash-files,$(TILE_ROUTE_TCL))))
 
 $(TILE_STAMPS)/floorplan.sha: $(TILE_STAMPS)/synth.sha
 $(TILE_STAMPS)/place.sha: $(TILE_STAMPS)/floorplan.sha

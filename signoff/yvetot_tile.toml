@@ -1,10 +1,13 @@
 include = "signoff/yvetot_tile.limits.toml"
 design = "designs/yvetot_tile.json"
 
+[vars]
+work = "build/yvetot_tile"
+
 [files]
-synth = "build/yvetot_tile/results/asap7/yvetot_tile/base/1_2_yosys.v"
-odb = "build/yvetot_tile/results/asap7/yvetot_tile/base/6_final.odb"
-gds = "build/yvetot_tile/results/asap7/yvetot_tile/base/6_final.gds"
+synth = "$work/results/asap7/yvetot_tile/base/1_2_yosys.v"
+odb = "$work/results/asap7/yvetot_tile/base/6_final.odb"
+gds = "$work/results/asap7/yvetot_tile/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -81,3 +81,8 @@ export PRE_CTS_TCL = $(TILE_FLOW_DIR)/clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
+
+# ROUTING
+
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/post_global_route.tcl
