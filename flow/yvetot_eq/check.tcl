@@ -291,7 +291,7 @@ set plain {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match DFF* [[$inst getMaster] getName]]} continue
-    if {[string match {*sync*.stage1*} $name] || [string match {compute_reset_sync.stage*} $name]} continue
+    if {[string match {*sync*.stage1*} $name] || [string match {compute_reset_sync.*} $name]} continue
     lappend plain $name
 }
 set open_inputs 0
