@@ -859,6 +859,9 @@ module yvetot_tb;
         hresetn = 1'b0;
         rst_fall_time = 0.0;
         rst_rise_time = -1.0;
+        // rst_n starts low, so its clear acts on the reset synchronizer only at the first
+        // edge in simulation, and the registers it resets follow at the second.
+        @(posedge clk);
         @(posedge clk);
         @(negedge clk);
         check_on = 1'b1;
