@@ -511,6 +511,12 @@ A port that also feeds the tile (``coef``, ``ctrl``, ``test`` and the first pref
 tap buffer next to the pin, so that the port meets only buffers and the port buffering of the
 flow leaves both nets alone. Lane nets and lane buffers are dont_touch.
 
+Left to itself, the global router sent 78 of the 330 lane outputs across the tile on M2 for
+more than 2 um, and ``coef_east_out[66]`` missed its budget by 0.37 ps with 35 um of M2 and
+39 vias. Before global routing, the flow therefore gives the lane outputs the clock nets'
+layer range (M4 and M5), and after it replaces each lane's guide with one that climbs to M3
+at the buffer, turns into the pin's row and runs on M4 along that row to the pin.
+
 Power grid
 ~~~~~~~~~~
 

@@ -20,6 +20,8 @@ tile route 1 (47.52 um)    29b6172*  GDS, sign-off  -2.1      -3.3       +5.9   
 tile route 2 (44.928 um)   29b6172   GDS, sign-off  -0.4      -0.4       +4.4    0      0     3,716       routing
 top route A (tree 4)       3bcda1b*  GDS, sign-off  -197.3    -1,464     -3.0    0      0     120,147     top_routing
 top route B (views fixed)  ca34b4f   GDS, sign-off  -259.4    -1,912     -4.7    0      0     120,147     top_routing
+top route C (reset, ECO)   a928755   GDS, sign-off  +2.3      0          +8.1    0      0     120,113     top_routing
+tile route 3 (M4 lanes)    c153841   GDS, sign-off  +0.8      0          +4.7    0      0     3,716       routing
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -27,12 +29,13 @@ route A ran on the flow of 3bcda1b but with tile views written without the tile'
 area is the flow's design area, tiles included, and its slack is sign-off's with the tiles by
 those views. Thread counts: clock tree 6, routing and final 12; the placement came from an
 earlier run whose count was not recorded. Route B: placement 4, clock tree and routing 10,
-final 14. Its sign-off run is the one recorded in runs/signoff.csv.
+final 14. Route C ran every stage at 8 threads, and tile route 3 at 6. The top's sign-off of
+route C and the tile's of route 3 are the runs recorded in runs/signoff.csv.
 
 The records:
 
 * ``repipeline.rst``: the multiply and sum moved from two stages to three.
 * ``sweep.rst``: cell counts for ``FFE_TAPS`` 5 to 9 and the choice of 8.
 * ``placement.rst``: the first placements of the tile and the top.
-* ``routing.rst``: the tile to GDS and sign-off, twice, and the outline derived again.
-* ``top_routing.rst``: the top's clock tree trials, route A to GDS and sign-off, and route B.
+* ``routing.rst``: the tile to GDS and sign-off, three times, and the outline derived again.
+* ``top_routing.rst``: the top's clock tree trials, route A to GDS and sign-off, routes B and C.

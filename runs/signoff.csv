@@ -1,30 +1,30 @@
 name,figure,value
 yvetot_eq,bench_adapt_loop_cycles,37
 yvetot_eq,bench_decisions_per_cycle,48
-yvetot_eq,cell_area_um2,1518.97
+yvetot_eq,cell_area_um2,1495.12
 yvetot_eq,core_area_um2,134033
 yvetot_eq,die_area_um2,138288
-yvetot_eq,excepted_endpoints,6901
+yvetot_eq,excepted_endpoints,5013
 yvetot_eq,exceptions,24
-yvetot_eq,hold_slack_ns,-0.004742
+yvetot_eq,hold_slack_ns,0.008089
 yvetot_eq,max_delays_ns,14.057
 yvetot_eq,period_ns,0.9035
-yvetot_eq,power_mw,314.811
-yvetot_eq,setup_slack_ns,-0.25939
-yvetot_eq,synth_cells,9937
+yvetot_eq,power_mw,314.857
+yvetot_eq,setup_slack_ns,0.002267
+yvetot_eq,synth_cells,10086
 yvetot_eq,timed_endpoints,19399
-yvetot_eq,wire_length_um,163046
+yvetot_eq,wire_length_um,123450
 yvetot_tile,bench_adapt_loop_cycles,37
 yvetot_tile,bench_decisions_per_cycle,48
-yvetot_tile,cell_area_um2,3715.96
+yvetot_tile,cell_area_um2,3716.08
 yvetot_tile,core_area_um2,7150.73
 yvetot_tile,die_area_um2,7375.38
 yvetot_tile,excepted_endpoints,0
 yvetot_tile,exceptions,2
-yvetot_tile,hold_slack_ns,0.004363
+yvetot_tile,hold_slack_ns,0.004709
 yvetot_tile,period_ns,0.9035
-yvetot_tile,power_mw,19.2974
-yvetot_tile,setup_slack_ns,-0.00037
+yvetot_tile,power_mw,19.3014
+yvetot_tile,setup_slack_ns,0.000803
 yvetot_tile,synth_cells,27016
 yvetot_tile,timed_endpoints,12724
-yvetot_tile,wire_length_um,137637
+yvetot_tile,wire_length_um,137513

@@ -142,3 +142,95 @@ one port register 48.2 ps from the mean at SS. The rows now match. Setup at SS r
 
 Not run on route B: the flat timing, correlation and clock scripts of ``checks/`` (run on
 route A only), and the lane check's bad case.
+
+Route C: reset synchronizer, chain order and the post-route ECO
+---------------------------------------------------------------
+
+Route B's sign-off left three faults that the layout could not mend by itself:
+
+* The compute reset was ``rst_n`` low or the synchronizer not yet full, so the raw ``rst_n``
+  reached 948 registers and clock-gate enables (crossings). The reset synchronizer now has an
+  asynchronous clear and the compute reset is its output (the RTL change listed in the plan's
+  freeze section).
+* ``scan_in`` fed the first top flop of each chain, an hclk flop in chains 0 to 6, and the
+  func SDC times ``scan_in`` against the clk mean, so the crossing bound counted 600 ps of
+  latency (-259 ps at SS). The top's flops now join each chain behind tile 0, clk flops
+  first, and ``scan_in`` meets tile 0 straight, as in the RTL. Equivalence then compares
+  every tile input.
+* No repair followed routing, which left 67 pins over the slew limit and 4.7 ps of hold at
+  FF on ``scan_in[8]``. A new stage (``eco.tcl``) extracts the routed top, repairs slew with a
+  20 % margin, then hold and setup, legalizes only what it added or resized and routes the
+  top again in detail.
+
+Route C ran from synthesis at 8 threads on commit a928755's flow, with the tile views of
+route B. Placement took 8 minutes. The clock tree, its four delay buffers and the tile pin
+arrivals came out as in route B (464.3 ps at SS, spread 18.0 ps, top registers 653.1 ps),
+and 498 hold buffers followed it.
+
+The first ECO trial, on a copy of route B, kept the routed wires and let the detailed router
+add the touched nets. A router in a new session does not take the old wires as they stand:
+it routed every guide over them and counted 214,382 violations a fifth of the way through
+the first pass. We stopped it. The stage now removes every signal wire and routes the whole
+top again along the updated guides, which took about 25 minutes and ended clean.
+
+================================= ================== ==================
+Figure                            Route B            Route C
+================================= ================== ==================
+Setup WNS, SS, global route       -12.6 ps           +0.8 ps
+Setup WNS / TNS, SS, extracted    -11.0 / -227.3 ps  +6.4 / 0 ps
+Hold WNS, FF, extracted           +5.3 ps            +7.0 ps
+Pins over 320 ps slew, extracted  67                 27
+ECO                               none               21 slew buffers, 18 hold buffers, 1 resize
+After the ECO, SS setup / FF hold n/a                +4.9 / +8.1 ps
+Detailed route violations         0                  0 (route and ECO)
+Signal wire length, sign-off      163,045 um         123,450 um
+================================= ================== ==================
+
+Sign-off of route C (``build/signoff/yvetot_eq``, 58 minutes at ``-j 10`` on a loaded machine,
+recorded) passed 23 checks, among them slack, equivalence, rtl and DRC:
+
+::
+
+    SIGNOFF FAIL yvetot_eq (not signed off): 23 passed; failed: slack, clocks, electrical;
+      open: crossings, ir, levels
+
+Slack and electrical failed only on rows of signoff/pending that no longer matched: setup is
++2.3 ps at SS (``scan_out[8]``, +4.9 ps inside the top), hold +8.1 ps at FF, and no pin is
+over the slew limit. Equivalence and rtl pass now that ``scan_in`` meets tile 0 straight. Two
+findings are new, and both come from the lockup latches that end the chains and drive
+``scan_out``:
+
+* crossings: the latches of chains 0 to 6 are on hclk, so ``scan_out`` crosses from hclk into
+  the clk budget in func mode (7 crossings).
+* clocks: each latch takes the gated leaf of its chain's last flop, and
+  ``scan_lockup_compute_15`` sits 70.1 ps after the mean of the port registers at SS (limit
+  45.2 ps; 6 of 11 port registers over at SS, 2 at TT and FF).
+
+The rows were brought up to date, the scan_out crossing listed as scan-only, and the four
+checks concerned run again (``build/signoff/route_c_fixes``): crossings and slack pass,
+clocks, electrical (port buffers) and levels are open on their rows. IR drop is unchanged
+(2.26 % and 2.84 %). The mend for the latches is a placement change: clock them from the
+ungated tree, and end every chain on its clk flops.
+
+The lane check still fails (5,177 nets through M3), and the layout checks pass (SLVT 9.0 % in
+the top region, 1.9 % in the block). The scan shift simulation passes on the final netlist.
+
+After the testbench change of commit c153841 (decisions judged from the second edge after
+start-up), the top's bench, coverage, gatesim and mutants were run again on route C
+(``build/signoff/route_c_tb``) and passed.
+
+The project's own timing checks ran on route C with tile route 2 (``build/checks``), and all
+three fail:
+
+================================= ================= ===========================================
+Check                             Limit             Route C
+================================= ================= ===========================================
+Flat setup, SS / hold, FF         at least 0        -125.5 ps (tile 15 ``coefficients[66]``) /
+                                                    -33.0 ps (SI pins inside tile 0)
+Tile views against flat timing    within 10 ps      up to 214.6 ps (hop and broadcast lanes)
+Block insertion / skew, SS        595 / 100 ps      628.3 / 129.0 ps
+Block pin to tile pin, SS         250 ps            380.5 ps, spread within 18.6 ps
+================================= ================= ===========================================
+
+Sign-off through the views passes setup and hold, so the gap between the views and flat
+timing is the first thing to explain before the next top run.
