@@ -60,3 +60,7 @@ min = 48
 [[goal]]
 figure = "bench_adapt_loop_cycles"
 max = 66
+
+[[goal]]
+figure = "die_area_um2"
+max = 138289
