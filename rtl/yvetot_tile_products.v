@@ -20,7 +20,8 @@ module yvetot_tile_products (
                 wire [10:0] biased;
                 /* verilator lint_on UNUSEDSIGNAL */
                 wire        clamp = (sample == 6'b100000) && (lagged == 6'b100000);
-                reg  [7:0]  saturated;
+                reg  [6:0]  saturated;
+                wire        sign;
 
                 yvetot_tile_booth_encode #(
                     .MULTIPLIER_WIDTH (6)
@@ -61,9 +62,21 @@ module yvetot_tile_products (
 
                 // Only -32 times -32 rounds above 127, so the clamp is decoded from the samples.
                 always @(posedge clk)
-                    saturated <= clamp ? 8'h7F : biased[10:3];
+                    saturated <= clamp ? 7'h7F : biased[9:3];
 
-                assign products[8*(3*lag+cursor) +: 8] = saturated;
+                // A lag-0 product is a square and never negative, so its sign needs no flop.
+                if (lag == 0) begin : square
+                    assign sign = 1'b0;
+                end else begin : signed_product
+                    reg negative;
+
+                    always @(posedge clk)
+                        negative <= !clamp && biased[10];
+
+                    assign sign = negative;
+                end
+
+                assign products[8*(3*lag+cursor) +: 8] = {sign, saturated};
             end
         end
     endgenerate
