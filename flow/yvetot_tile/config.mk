@@ -37,8 +37,8 @@ export SYNTH_KEEP_MODULES ?= yvetot_tile_window yvetot_tile_products yvetot_tile
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 16
+export SETUP_SLACK_MARGIN = 10
 
 # FLOORPLAN
 

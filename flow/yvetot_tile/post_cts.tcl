@@ -12,9 +12,9 @@ report_clock_skew -digits 1
 
 # REPAIR
 
-# Routing took up to 6 ps from the tile's port paths after a repair to zero, so setup is
+# Routing took up to 14 ps from the tile's port paths after a repair to 15 ps, so setup is
 # repaired with a margin here.
-set ::env(SETUP_SLACK_MARGIN) 15
+set ::env(SETUP_SLACK_MARGIN) 25
 repair_timing_helper
 detailed_placement
 tile::global_connect

@@ -43,6 +43,34 @@ foreach buffer $feedthroughs {
 }
 utl::info FLW 912 "[llength $feedthroughs] lane buffers fixed at their input pins, [llength $taps] tap buffers."
 
+# LANE EXITS
+
+# A second buffer sits at each lane's output pin, so the wire across the tile runs between two
+# cells and both port nets are short stubs. The timing view leaves out the wire between an
+# output pin and its driver, and with the wire on the port net it read 13 ps fast per tile.
+set exit_master [[ord::get_db] findMaster $tile::lane_exit_master]
+foreach buffer $feedthroughs {
+    set out_net [[$buffer findITerm Y] getNet]
+    set port [[lindex [$out_net getBTerms] 0] getName]
+    set name [string map {[ _ ] {}} "$tile::lane_exit_prefix$port"]
+    set exit [odb::dbInst_create $block $exit_master $name]
+    set across [odb::dbNet_create $block "${name}_across"]
+    $out_net setDoNotTouch 0
+    $buffer setDoNotTouch 0
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm Y] connect $across
+    $buffer setDoNotTouch 1
+    [$exit findITerm A] connect $across
+    [$exit findITerm Y] connect $out_net
+    lassign [pins::where $port] x y
+    pins::fix_near $exit $x $y
+    $exit setDoNotTouch 1
+    $across setDoNotTouch 1
+    $out_net setDoNotTouch 1
+}
+tile::global_connect
+utl::info FLW 916 "[llength $feedthroughs] lane exit buffers fixed at their output pins."
+
 # SCAN
 
 # SE of every scan flop and TE of every clock gate hang on scan_en's tap, and on nothing else.

@@ -7,8 +7,8 @@ source $::env(TILE_SETUP_TCL)
 # per net only for clock nets, so the lane output nets are flagged CLOCK here to get the clock
 # range (M4 and M5). The flag is lifted again after global routing.
 set ::tile_lane_nets {}
-foreach buffer [pins::feedthrough_buffers] {
-    set net [[$buffer findITerm Y] getNet]
+foreach exit [tile::lane_exits] {
+    set net [[$exit findITerm A] getNet]
     $net setSigType CLOCK
     lappend ::tile_lane_nets $net
 }
