@@ -250,12 +250,39 @@ proc checks::read_constraints {sdc built {tile_mode ""}} {
     }
     set ::clock_tree_built $built
     trace add execution set_max_transition enter checks::note_slew_limit
+    trace add execution source leave checks::top_registers_only
     read_sdc $sdc
     foreach extra [optional CHECK_EXTRA_SDC] {
         read_sdc $extra
     }
+    trace remove execution source leave checks::top_registers_only
     trace remove execution set_max_transition enter checks::note_slew_limit
     set_propagated_clock [all_clocks]
+}
+
+# Sign-off times the block with the tiles as views, so its port budgets count from the mean of
+# the top's own registers. A flat session would take the tiles' registers into that mean and
+# move the reference by the skew between the two (65 ps on route C), so the budget helper is
+# made to leave them out here as well, each time the SDC sources it.
+proc checks::top_registers_only {command code result operation} {
+    if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::latencies] eq ""} {
+        return
+    }
+    if {[info commands ::clock_arrival::all_latencies] ne ""} {
+        rename ::clock_arrival::all_latencies {}
+    }
+    rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+    proc ::clock_arrival::latencies {{skip {}}} {
+        set found {}
+        dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+            dict for {pin corners} $pins {
+                if {![string match {u_tile\[*} [sta::get_full_name $pin]]} {
+                    dict set found $clock $pin $corners
+                }
+            }
+        }
+        return $found
+    }
 }
 
 # CLOCKS

@@ -11,6 +11,15 @@ foreach library $libraries($corner) {
 }
 read_db $::env(TOP_TILE_DB)
 read_sdc $::env(TOP_FLOW)/tile_abstract.sdc
+
+# BOUNDARY TRANSITIONS
+# The view's arcs are characterized at one input transition each, so the clock pin gets the
+# transition that the block's leaf buffers deliver (route C: 32, 20 and 15 ps at SS, TT and FF)
+# and the other inputs that of a neighbour's exit buffer on its short stub.
+set clock_transition [dict get {slow 32.0 typical 20.0 fast 15.0} $corner]
+set input_transition [dict get {slow 12.0 typical 9.0 fast 7.0} $corner]
+set_input_transition $clock_transition [get_ports clk]
+set_input_transition $input_transition [all_inputs -no_clocks]
 source $::env(TOP_PLATFORM)/setRC.tcl
 set_thread_count $::env(TOP_THREADS)
 

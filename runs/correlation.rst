@@ -1,0 +1,71 @@
+Tile views against flat timing
+==============================
+
+The top is signed off with each tile as its Liberty view, so the views must time every
+tile-to-tile and port path within 10 ps of flat extracted timing. On route C (tile route 2
+views, commit c153841) ``make correlation`` found them up to 214.6 ps apart:
+
+================= ============== ============= =========================================
+Class at SS       Setup (ps)     Hold (ps)     Worst pin
+================= ============== ============= =========================================
+hop               +202.4         -145.3        ``u_tile[15].tile/hist_east_out[1]``
+broadcast lane    +214.6         -145.3        ``u_tile[0].tile/coef_east_out[66]``
+network lane      +81.2          -65.9         ``u_tile[5].tile/suffix_east_in[105]``
+sample/decision   +21.5          +18.4         ``u_tile[5].tile/sample_in[5]``
+scan              +23.0          +27.5         ``u_tile[0].tile/scan_west_in[5]``
+================= ============== ============= =========================================
+
+A positive setup figure means that the view reads the path faster than flat timing. Every
+large figure sits on a path that crosses many tiles, and the worst hop pin is tile 15's
+``hist_east_out``, whose path runs back west through all sixteen wrap feedthroughs.
+
+Stage by stage
+--------------
+
+We timed the same paths at SS in a session with the views and in a flat session, with the
+clock expanded and every net's load and slew. The ``coef`` broadcast from ``active_bank[66]``
+into tile 15 lines up as follows, for one tile of the sixteen:
+
+========================================= ============ ============
+Stage                                     View (ps)    Flat (ps)
+========================================= ============ ============
+lane buffer, input to output pin          26.9         27.6
+wire from the buffer to the next buffer   0.4          12.8
+slew at the next tile's buffer            20.7         44.7
+load seen by the buffer                   12.4 fF      12.2 fF
+========================================= ============ ============
+
+Each tile's lane buffer sits at its input pin and drives 45 um of wire across the tile to the
+output pin. That wire belongs to the output port's net. ``write_timing_model`` ends the arc at
+the buffer's output pin, so the wire's own delay is lost (8.0 ps in the tile alone at no load,
+12.8 ps with the neighbour's input behind it), and it writes the wire's 9.7 fF as the output
+pin's capacitance, which the top then adds to the load a second time. Sixteen tiles at 13 ps
+each give the 210 ps of the table. The wrap and network lanes are built the same way.
+
+The sample, decision and scan paths showed one more difference, this time in our own flat
+timing check (``make flat-timing``, which reads the SDCs with the tree built). The port
+budgets count from the register nearest the clock's mean arrival. With the tiles as views,
+that mean covers the top's registers only; in a flat session it covers all 47,632 registers,
+and the reference moves to a tile register. On route C the top's registers were 65 ps later
+than the tiles', so ``dec_data[35]`` read 433.4 ps of slack with views and 360.9 ps flat, and
+the ``scan_in[0]`` hold into tile 0 read 95.0 ps against 42.2 ps. The correlation sessions
+themselves count every budget from the ideal edge and were not affected.
+
+Fixes
+-----
+
+* Tile flow: every lane gets a second buffer, an SLVT ``BUFx4f`` fixed at its output pin
+  (``lane_exit_*``). The wire across the tile now runs between two cells inside the tile, and
+  both port nets are stubs of a few microns, so the view's arcs hold the whole lane. The lane
+  guide runs from the lane buffer to the exit buffer.
+* Tile constraints: lane inputs are driven by that exit buffer, as the neighbour presents it,
+  and the clock pin takes the 32 ps transition that the block's leaf buffers deliver at SS.
+* View writer: each corner's view is characterized with the clock transition the block
+  delivers (32, 20 and 15 ps at SS, TT and FF on route C) and the input transition of an exit
+  buffer on its stub.
+* Flat timing check: the budget helper leaves the tiles' registers out of the mean in flat
+  sessions as well, so both sessions count from the same kind of register.
+* Top clock tree: the top's registers are balanced to the tiles' registers, which also brings
+  the two references together (see the clock plan).
+
+The figures after the fixes are in the record of the run that carries them.
