@@ -704,32 +704,55 @@ at clock height, on triple-width, double-spaced M6 and M7:
 * The leaf in channel ``2k+1`` drives tiles ``2k`` and ``2k+1``, whose pins lie ``p - 2.16``
   and 2.16 um away for a tile pitch ``p``.
 * The top's own tree hangs from the buffer in channel 2, beside the leaves of channels 1 and 3,
-  through a root buffer in the same channel. Delay buffers can go in ahead of that root. The
-  flow adds one at a time while the worse of two hold slacks at FF improves: the decisions
-  that the tiles drive out of the block and the samples that they take in. Neither net may
-  carry a buffer, so the top's registers, from which the port budgets count, are the only
-  handle on both.
+  through a root buffer in the same channel. Delay buffers can go in ahead of that root.
 
-A repeater in every second channel, as first planned, cost a buffer's delay for each 98 um of
-trunk, and the tile pins sat 500 ps after the block pin at SS. Hanging the top's root from a
-leaf made the top's registers 90 ps later than the tile pins at FF, one tree level deeper
-than a tile, and the decisions of tile 15 then missed hold by 16 ps. The arrivals that the
-flow reports after the tree are:
+Insertion budget
+^^^^^^^^^^^^^^^^
 
-============ ================= ================ ====================
-Corner       Latest tile pin   Tile pin spread  Top register mean
-============ ================= ================ ====================
-SS           458.4 ps          14.8 ps          585.1 ps
-TT           370.6 ps          14.0 ps          464.1 ps
-FF           319.0 ps          14.0 ps          393.6 ps
-============ ================= ================ ====================
+The block's limit is 595 ps of insertion delay at SS from its clock pin to any register, with
+at most 100 ps of skew over all of them, tiles included. The first plan gave the tile pins
+250 ps on an estimate of 300 ps inside the tile. The routed tile measures 142 to 174 ps from
+its own pin to its registers at SS, with a mean of 144 ps, so the tile pins may arrive as late
+as 595 - 174 - 20 = 401 ps, with 20 ps kept for the extraction's spread.
 
-These come from placement parasitics with the tree's wires taken as single-width M6. The
-plan's budget of 250 ps from the block pin to a tile pin is not met. The plan's T-shaped
-leaf routes, whose stem would run west to the middle of tile ``2k`` so that both pins see the
-same wire, are not drawn, and the odd tiles therefore see ``clk`` about 11 ps before the even
-ones. ``hclk`` clocks only the top region and gets a small tree of its own from the tree
-builder.
+The trunk and the upper branches run on triple-width, double-spaced M6 and M7. Route C's
+extracted timing gives, for each 197 um segment driven by a ``BUFx24`` at SS, 38 to 52 ps in
+the buffer and 34 to 40 ps in the wire, with the slew at the far end near 110 ps, which is
+about 0.41 ps/um. Halving the spacing cuts the wire's share to about 9 ps a segment but adds
+a buffer of 35 ps, so a repeater every four tile pitches (197 um) is kept. The farthest tile
+pin lies about 770 um of tree from the block pin, which gives:
+
+================================= ====================== =====================
+Level                             Expected (SS)          Route C, extracted
+================================= ====================== =====================
+trunk buffer, channel 8, output   230 ps                 229 ps
+branch buffer, channel 4 or 12    320 ps                 320 ps
+branch buffer, channels 2 to 14   370 ps                 371 ps
+tile pin                          360 to 400 ps          362 to 381 ps
+tile registers                    500 to 555 ps          499 to 554 ps
+================================= ====================== =====================
+
+The top's registers are balanced to the tiles' registers, not to the tile pins: a tile
+register sees its pin plus the tile's mean latency, which the tile's view keeps beside it.
+After the tree is built, the flow puts delay buffers ahead of the top root, one at a time,
+while the tile registers' mean at SS is more than 10 ps later than the top registers' mean.
+The port budgets count from the top's registers, and the tiles' own budgets count from their
+registers, so this balance also makes the two sets of budgets meet at every port.
+
+Route C balanced the top by the hold slack of the sample and decision ports instead, with four
+delay buffers. Its top registers came 50 to 80 ps after the tiles' registers, the engine's
+gated accumulators reached 628 ps, and block skew was 129 ps. With the rule above the flow
+now puts in one delay buffer, and its estimates put the top's registers 2.7 ps after the
+tiles' at SS and 0.5 and 3.2 ps before them at TT and FF (scratch run on the route C
+placement).
+
+The lockup latches in the chains take their domain's port clock, ahead of every clock gate,
+so the tree builder balances them with the plain registers. A repeater in every second
+channel, as first planned, cost a buffer's delay for each 98 um of trunk, and the tile pins
+sat 500 ps after the block pin at SS. The plan's T-shaped leaf routes, whose stem would run
+west to the middle of tile ``2k`` so that both pins see the same wire, are not drawn, and the
+odd tiles therefore see ``clk`` about 15 ps before the even ones. ``hclk`` clocks only the top
+region and gets a small tree of its own from the tree builder.
 
 Constraints
 ~~~~~~~~~~~
@@ -787,4 +810,7 @@ Compute reset synchronizer with     Sign-off's crossings check on the first rout
 asynchronous clear                  ``rst_n`` in 948 crossings, clock-gate enables among them,
                                     because the compute reset was ``rst_n`` low or the synchronizer
                                     not yet full. The reset is now the synchronizer's own output.
+No flop for the sign of the lag-0   The routed tile's netlist held the three ``saturated[7]`` flops
+products                            of lag 0 with a tie cell. A lag-0 product is a square and never
+                                    negative, so its sign bit is now the constant 0 in the RTL.
 =================================== ================================================================

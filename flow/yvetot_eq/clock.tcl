@@ -198,33 +198,30 @@ estimate_parasitics -placement
 
 # BALANCE AGAINST THE TILES
 # The port budgets count from the top's registers, and the tiles launch and capture at the
-# ports. Later top registers help the samples' hold into the tiles and hurt the decisions'
-# hold out of them, by the same amount; neither net may take a buffer. So delay buffers go in
-# ahead of the top root, one at a time, while the worse of the two hold slacks at FF improves,
-# and the last one is taken out again if it made that worse.
-proc port_hold_slacks {} {
+# ports, so the top's registers must arrive with the tiles' registers: a tile register sees its
+# tile's clk pin plus the mean latency inside the tile, which its view keeps beside it. The
+# top's tree is shorter, so delay buffers go in ahead of the top root, one at a time, while the
+# top's mean stays more than TOP_BALANCE_TOLERANCE early at SS. Balancing on the port hold
+# slacks, as the first trials did, carried every top register 50 to 80 ps past the tiles'.
+proc tile_register_mean {corner} {
+    set file [open $::env(TOP_VIEWS)/yvetot_tile_$corner.latency]
+    set inside [string trim [read $file]]
+    close $file
+    set arrivals [tile_arrivals $corner]
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+}
+proc balance_gap {corner} {
     read_sdc $::env(TOP_SDC)
     estimate_parasitics -placement
-    set slacks {}
-    foreach selection [list [list -to [get_ports dec_data*]] [list -from [get_ports rx_data*]]] {
-        set ends [find_timing_paths -path_delay min -corner fast -group_path_count 1 {*}$selection]
-        if {![llength $ends]} {
-            error "no hold path found $selection"
-        }
-        lappend slacks [get_property [lindex $ends 0] slack]
-    }
-    return $slacks
-}
-proc worse {slacks} {
-    return [tcl::mathfunc::min {*}$slacks]
+    return [expr {[tile_register_mean $corner] - [mean_clock_arrival clk $corner]}]
 }
 set delay_master [[ord::get_db] findMaster $::env(TOP_DELAY_BUFFER)]
-set slacks [port_hold_slacks]
-puts [format "FF hold: decisions out %.1f ps, samples in %.1f ps" {*}$slacks]
+set gap [balance_gap slow]
+puts [format "SS: tile registers %.1f ps after the top's registers" $gap]
 set delays 0
-while {[lindex $slacks 1] < [lindex $slacks 0]} {
+while {$gap > $::env(TOP_BALANCE_TOLERANCE)} {
     if {$delays == 8} {
-        error "the samples' hold still short of the decisions' after 8 delay buffers"
+        error "the top's registers still [format %.1f $gap] ps ahead of the tiles' after 8 delay buffers"
     }
     set root [$block findInst clock_top_root]
     set root_input [$root findITerm A]
@@ -242,35 +239,19 @@ while {[lindex $slacks 1] < [lindex $slacks 0]} {
     scan::connect $delay Y $output
     fix_in_channel $delay [channel_x 2] $clock_y
     connect_supplies $delay
-    set before $slacks
-    set slacks [port_hold_slacks]
-    puts [format "delay buffer %d: FF hold: decisions out %.1f ps, samples in %.1f ps" \
-        [expr {$delays + 1}] {*}$slacks]
-    if {[worse $slacks] < [worse $before]} {
-        $root_input disconnect
-        $root_input connect $input_net
-        odb::dbInst_destroy $delay
-        odb::dbNet_destroy $output
-        $root setDoNotTouch 1
-        $input_net setDoNotTouch 1
-        set slacks [port_hold_slacks]
-        puts "delay buffer [expr {$delays + 1}] taken out again"
-        break
-    }
-    foreach object [list $root $input_net $output] {
+    foreach object [list $root $input_net $output $delay] {
         $object setDoNotTouch 1
     }
     assign_ndr -ndr clock_double -net [$output getName]
     lappend tree_nets $output
-    $delay setDoNotTouch 1
     incr delays
+    set gap [balance_gap slow]
+    puts [format "delay buffer %d: SS tile registers %.1f ps after the top's registers" $delays $gap]
 }
-puts [format "%d delay buffers ahead of the top root; FF hold: decisions out %.1f ps, samples in %.1f ps" \
-    $delays {*}$slacks]
-# The budgets must follow the new mean.
-read_sdc $::env(TOP_SDC)
-estimate_parasitics -placement
-
+foreach corner $::top_corners {
+    puts [format "%d delay buffers ahead of the top root; %s: tile registers %.1f ps after the top's" \
+        $delays $corner [balance_gap $corner]]
+}
 # TILE PIN ARRIVALS
 foreach corner $::top_corners {
     set arrivals [tile_arrivals $corner]
