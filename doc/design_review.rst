@@ -115,7 +115,11 @@ or run that covers it.
        of capturing.
      - serious
      - ``scan_en`` is an unregistered buffered feedthrough to every scan flop and clock gate.
-     - RTL: ``scan_en`` reaches the tiles unregistered; the scan load, capture and unload simulation is not yet written (open)
+     - RTL: ``scan_en`` reaches the tiles unregistered. The scan load, capture and unload
+       simulation (``make scan-tile``, ``make scan-top``) unloads, on all 32 tile segments and
+       all 16 block chains, exactly the values taken at the one edge with ``scan_en`` low (tile
+       of route 2, block of route C); a tile with a registered ``scan_en`` fails on every
+       segment, one edge late (``make test-scan``)
    * - 16
      - Adaptation start, freeze and step changes take effect on a cycle that depends on the
        crossing, so the accumulators are not bit-exact.

@@ -313,13 +313,14 @@ def is_lockup(cell):
 
 # A scan flop, a lockup latch or a whole tile segment
 class Element:
-    def __init__(self, kind, name, cell, flops=0, inversions=0, detail=None):
+    def __init__(self, kind, name, cell, flops=0, inversions=0, detail=None, before=0):
         self.kind = kind
         self.name = name
         self.cell = cell
         self.flops = flops
         self.inversions = inversions
         self.detail = detail
+        self.before = before     # inverters on the way in
 
 
 class Chain:
@@ -329,6 +330,7 @@ class Chain:
         self.target = target
         self.elements = []
         self.inversions = 0
+        self.tail = 0            # inverters between the last element and the port
         self.errors = []
 
     @property
@@ -347,6 +349,32 @@ class Chain:
             elif element.kind == "segment":
                 names.extend(f"{element.name}/{flop}" for flop in element.detail.flop_names())
         return names
+
+    def steps(self, prefix=()):
+        for element in self.elements:
+            yield "path", element.before
+            if element.kind == "flop":
+                yield "flop", prefix + (element.name,)
+            elif element.kind == "segment":
+                yield from element.detail.steps(prefix + (element.name,))
+        yield "path", self.tail
+
+    # Flops in shift order as (instance path, inversions from the chain input to SI, inversions
+    # from QN to the chain output), each count taken modulo 2
+    def flop_parities(self):
+        steps = list(self.steps())
+        total = sum(value if kind == "path" else 1 for kind, value in steps)
+        if total != self.inversions:
+            raise NetlistError(f"{self.name}: {total} inversions along the flops, {self.inversions} in all")
+        flops = []
+        passed = 0
+        for kind, value in steps:
+            if kind == "path":
+                passed += value
+            else:
+                flops.append((value, passed % 2, (total - passed) % 2))
+                passed += 1
+        return flops
 
 
 # Scan inputs and scan ports reached through buffers and inverters. A functional output
@@ -396,6 +424,7 @@ def trace(connectivity, name, source, target, scan_outputs, tile_segments=None, 
         kind, where, pin, inversions = stops[0]
         chain.inversions += inversions
         if kind == "port":
+            chain.tail = inversions
             if where != target:
                 chain.errors.append(f"ends at {where}, expected {target}")
             return chain
@@ -406,13 +435,14 @@ def trace(connectivity, name, source, target, scan_outputs, tile_segments=None, 
         if kind == "flop":
             if fnmatch.fnmatchcase(where.name, SYNCHRONIZER_FIRST_STAGE):
                 chain.errors.append(f"runs through the synchronizer first stage {where.name}")
-            chain.elements.append(Element("flop", where.name, where.cell, flops=1, inversions=1))
+            chain.elements.append(Element("flop", where.name, where.cell, flops=1, inversions=1,
+                                          before=inversions))
             chain.inversions += 1
             net = connectivity.net_of(where, "QN")
         elif kind == "latch":
             if not is_lockup(where.cell):
                 chain.errors.append(f"{where.name} is a {where.cell}, open while the clock is high")
-            chain.elements.append(Element("latch", where.name, where.cell))
+            chain.elements.append(Element("latch", where.name, where.cell, before=inversions))
             net = connectivity.net_of(where, "Q")
         else:
             segment = tile_segments[where.cell][pin]
@@ -422,7 +452,8 @@ def trace(connectivity, name, source, target, scan_outputs, tile_segments=None, 
                 if fnmatch.fnmatchcase(flop, SYNCHRONIZER_FIRST_STAGE):
                     chain.errors.append(f"runs through the synchronizer first stage {where.name}/{flop}")
             chain.elements.append(Element("segment", where.name, where.cell, flops=segment.flops,
-                                          inversions=segment.inversions, detail=segment))
+                                          inversions=segment.inversions, detail=segment,
+                                          before=inversions))
             chain.inversions += segment.inversions
             out_pin, out_position = segment.exit
             net = connectivity.net_of(where, out_pin, out_position)

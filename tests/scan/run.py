@@ -19,7 +19,7 @@ TILE_RESULTS = ROOT / "build" / "yvetot_tile" / "results" / "asap7" / "yvetot_ti
 TOP_BUILD = ROOT / "build" / "yvetot_eq"
 CHAINS = 16
 MARGIN = 160                     # cycles past the longest chain
-THREADS = 2
+THREADS = 4
 
 
 class CheckError(Exception):
@@ -196,7 +196,7 @@ def write_bench(work, level, module, chains):
     ports = {}
     if level == "tile":
         ports["clk"] = "clock"
-        ports["test_west_in"] = "1'b1"
+        ports["test_west_in"] = "scan_enable"
         for index in range(CHAINS):
             for bit, position in ((f"scan_west_in[{index}]", 2 * index),
                                   (f"scan_east_in[{index}]", 2 * index + 1)):
@@ -206,7 +206,8 @@ def write_bench(work, level, module, chains):
                 ports[bit] = f"chain_out[{position}]"
     else:
         ports["clk"] = ports["hclk"] = "clock"
-        for name in ("scan_en", "test_mode", "rst_n", "hresetn"):
+        ports["scan_en"] = "scan_enable"
+        for name in ("test_mode", "rst_n", "hresetn"):
             ports[name] = "1'b1"
         for index in range(CHAINS):
             ports[f"scan_in[{index}]"] = f"chain_in[{index}]"
@@ -238,10 +239,30 @@ def write_bench(work, level, module, chains):
     (work / "scan_dut.vh").write_text(text)
 
 
+def reference(path, pin):
+    names = [name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else f"\\{name} " for name in path]
+    return "dut." + ".".join(names) + "." + pin
+
+
+# Pins of every scan flop in chain order, 64 flops a line
+def write_probe(work, parities):
+    flops = [path for chain in parities for path, _, _ in chain]
+    tasks = []
+    for task, pins in (("probe_pins", ("CLK", "D", "SI", "QN")), ("probe_clocks", ("CLK",))):
+        lines = [f"    task {task};", "        begin"]
+        for start in range(0, len(flops), 64):
+            signals = [reference(path, pin) for path in flops[start:start + 64] for pin in pins]
+            lines.append(f'            $fwrite(probe, "%b\\n", {{{", ".join(signals)}}});')
+        lines += ["        end", "    endtask", ""]
+        tasks.append("\n".join(lines))
+    (work / "scan_probe.vh").write_text("\n".join(tasks))
+    return len(flops)
+
+
 # SIMULATION
 
-def simulate(work, simulator, sources, cycles, count, timeout, seed):
-    defines = [f"SCAN_CHAINS={count}", f"SCAN_CYCLES={cycles}"]
+def simulate(work, simulator, sources, cycles, unload, count, timeout, seed):
+    defines = [f"SCAN_CHAINS={count}", f"SCAN_CYCLES={cycles}", f"SCAN_UNLOAD={unload}"]
     if simulator == "icarus":
         command = ["iverilog", "-g2012", "-s", "yvetot_scan_tb", "-o", "scan.vvp", f"-I{work}"]
         command += [f"-D{define}" for define in defines] + [str(source) for source in sources]
@@ -251,8 +272,9 @@ def simulate(work, simulator, sources, cycles, count, timeout, seed):
         # Two-state: unknown start values are random, so an output that still depends on
         # one differs from the stimulus.
         # On the whole block the DFG optimizer took 47 of the 59 minutes of the build. Without
-        # it the C++ is 119 MB, which compiles in 3 minutes at -O0 (17 at -O1), and the shift
-        # still runs in under 20 s.
+        # it the C++ of the shift alone was 119 MB and compiled in 3 minutes at -O0 (17 at -O1).
+        # The pin probes of the capture check take it to 180 MB and add about 8 minutes to
+        # verilating and 5 to compiling, and the simulation still runs in under a minute.
         command = ["verilator", "--binary", "--timing", "--top-module", "yvetot_scan_tb",
                    "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT",
                    "--x-assign", "unique", "--x-initial", "unique", "-fno-dfg",
@@ -262,7 +284,9 @@ def simulate(work, simulator, sources, cycles, count, timeout, seed):
         compile_time = run(command, work, work / "compile.log", timeout)
         run_time = run([str(work / "verilated" / "scan_sim"), "+verilator+rand+reset+2",
                         f"+verilator+seed+{seed}"], work, work / "simulate.log", timeout)
-    if f"SCAN SHIFT DONE {cycles} cycles" not in (work / "simulate.log").read_text(errors="replace"):
+    finished = (work / "simulate.log").read_text(errors="replace")
+    if (f"SCAN SHIFT DONE {cycles} cycles" not in finished
+            or f"SCAN CAPTURE DONE {unload} unload cycles" not in finished):
         raise CheckError(f"the simulation did not finish, see {work / 'simulate.log'}")
     return compile_time, run_time
 
@@ -295,10 +319,124 @@ def measure(inputs, outputs, chain, minimum_window):
     return None, None, "the output never repeats the stimulus"
 
 
+# CAPTURE
+
+def read_probe(path, flops):
+    sections = {}
+    current = None
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        header = re.fullmatch(r"(pins|clocks) (\d+)", line)
+        if header:
+            current = (header.group(1), int(header.group(2)))
+            if current in sections:
+                raise CheckError(f"{path} line {number} repeats {line}")
+            sections[current] = []
+        elif current is not None and re.fullmatch(r"[01xXzZ]+", line):
+            sections[current].append(line.lower())
+        else:
+            raise CheckError(f"{path} line {number} cannot be read: {line[:40]}")
+    probes = {}
+    for edge in (0, 1):
+        for kind, width in (("pins", 4), ("clocks", 1)):
+            bits = "".join(sections.get((kind, edge), []))
+            if len(bits) != width * flops:
+                raise CheckError(f"{path} holds {len(bits)} {kind} bits at edge {edge}, "
+                                 f"expected {width * flops}")
+            probes[kind, edge] = bits
+    if len(sections) != 4:
+        raise CheckError(f"{path} has {len(sections)} sections, expected 4")
+    return probes
+
+
+def flip(value, inverted):
+    if value not in "01":
+        return "x"
+    return str(int(value) ^ inverted)
+
+
+class FlopProbe:
+    def __init__(self, probes, index):
+        self.pins = [probes["pins", edge][4 * index:4 * index + 4] for edge in (0, 1)]
+        self.after = [probes["clocks", edge][index] for edge in (0, 1)]
+
+    def clocked(self, edge):
+        if self.pins[edge][0] != "0" or self.after[edge] not in "01":
+            return None
+        return self.after[edge] == "1"
+
+    def data(self, edge):
+        return self.pins[edge][1]
+
+    def scan_in(self, edge):
+        return self.pins[edge][2]
+
+    def state(self, edge):
+        return flip(self.pins[edge][3], 1)
+
+    # D when the flop sees the edge, its own state behind a closed clock gate
+    def next_state(self, edge):
+        clocked = self.clocked(edge)
+        if clocked is None:
+            return "x"
+        return self.data(edge) if clocked else self.state(edge)
+
+
+# The unload shows the last flop first. Under "late" the flops shift at the capture edge and
+# capture at the next one, which is what a registered scan_en does.
+def check_capture(chain, flops, inputs, unloaded, column, cycles):
+    size = len(flops)
+    result = {"flops": size, "held": 0, "differ": 0, "mismatch": 0, "matches": "-"}
+    if chain.errors:
+        return result, ["not checked, the chain trace failed"]
+    problems = []
+    unclear = sum(probe.clocked(0) is None or probe.clocked(1) is None for probe, _, _ in flops)
+    if unclear:
+        problems.append(f"{unclear} flops see no clean clock edge")
+    result["held"] = sum(probe.clocked(0) is False for probe, _, _ in flops)
+
+    unloaded_wrong = 0
+    for position, (probe, into, _) in enumerate(flops):
+        loaded = flip(str(inputs[cycles - 2 - position][column]), into)
+        unloaded_wrong += probe.state(0) != loaded
+    if unloaded_wrong:
+        problems.append(f"{unloaded_wrong} of {size} flops do not hold the loaded pattern")
+
+    captured = [probe.next_state(0) for probe, _, _ in flops]
+    shifted = [probe.scan_in(0) for probe, _, _ in flops]
+    late = [probe.next_state(1) for probe, _, _ in flops]
+    unknown = sum(value not in "01" for value in captured)
+    if unknown:
+        problems.append(f"{unknown} flops capture X")
+    result["differ"] = sum(a != b and a in "01" and b in "01" for a, b in zip(captured, shifted))
+
+    outputs = [out for _, _, out in flops]
+    streams = {
+        "capture": [flip(captured[size - 1 - step], outputs[size - 1 - step]) for step in range(size)],
+        "late": [flip(shifted[size - 1], outputs[size - 1])]
+                + [flip(late[size - step], outputs[size - step]) for step in range(1, size)],
+        "shift": [flip(shifted[size - 1 - step], outputs[size - 1 - step]) for step in range(size)],
+    }
+    measured = [unloaded[step][column] for step in range(size)]
+    result["mismatch"] = sum(a != b for a, b in zip(measured, streams["capture"]))
+    result["matches"] = next((name for name, stream in streams.items()
+                              if "x" not in stream and stream == measured), "none")
+    if result["mismatch"]:
+        if result["matches"] == "late":
+            problems.append("shifts at the capture edge and captures one edge late")
+        elif result["matches"] == "shift":
+            problems.append("shifts at the capture edge and never captures")
+        else:
+            problems.append(f"{result['mismatch']} of {size} unloaded bits differ from the captured values")
+    # A chain whose captured values mostly equal the shifted ones would show little.
+    if result["differ"] < size // 8:
+        problems.append(f"only {result['differ']} of {size} captured values differ from a shift")
+    return result, problems
+
+
 # REPORT
 
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift simulation of the tile or the block")
+    parser = argparse.ArgumentParser(description="Scan shift and capture simulation")
     parser.add_argument("level", choices=["tile", "top"])
     parser.add_argument("--work", required=True)
     parser.add_argument("--cells", required=True, help="cell models written by cells.tcl")
@@ -311,7 +449,7 @@ def main():
 
     work = Path(os.path.abspath(arguments.work))
     work.mkdir(parents=True, exist_ok=True)
-    for stale in ("response.txt", "report.txt"):
+    for stale in ("response.txt", "unload.txt", "probe.txt", "report.txt"):
         (work / stale).unlink(missing_ok=True)
     report = []
 
@@ -352,25 +490,31 @@ def main():
                                        if instance.cell == "yvetot_tile"])
         lengths = [chain.flops for chain in chains]
         cycles = max(lengths) + MARGIN
+        unload = max(lengths)
         count = len(chains)
         inputs = stimulus(count, cycles, arguments.seed)
         (work / "stimulus.txt").write_text(
             "\n".join("".join(str(bit) for bit in reversed(row)) for row in inputs) + "\n")
         write_bench(work, arguments.level, modules[-1], chains)
+        parities = [[] if chain.errors else chain.flop_parities() for chain in chains]
+        probed = write_probe(work, parities)
 
         sources = [SCAN_DIR / "scan_tb.v", cells, SCAN_DIR / "clock_gates.v",
                    work / "physical_cells.v"] + sources
         note(f"simulator: {arguments.simulator}, {count} chains, {cycles} shift cycles of 5 ns, "
-             f"stimulus seed {arguments.seed}")
-        compile_time, run_time = simulate(work, arguments.simulator, sources, cycles, count,
+             f"one capture edge, {unload} unload cycles, stimulus seed {arguments.seed}")
+        compile_time, run_time = simulate(work, arguments.simulator, sources, cycles, unload, count,
                                           arguments.timeout, arguments.seed)
         note(f"compile {compile_time:.0f} s, simulation {run_time:.0f} s")
         outputs = read_response(work / "response.txt", cycles, count)
+        unloaded = read_response(work / "unload.txt", unload, count)
+        probes = read_probe(work / "probe.txt", probed)
     except (CheckError, netlist.NetlistError, OSError) as error:
         note(f"SCAN FAIL {arguments.level}: {error}")
         (work / "report.txt").write_text("\n".join(report) + "\n")
         return 1
 
+    # SHIFT
     failures = 0
     note()
     note(f"{'chain':<38} {'netlist':>8} {'inverts':>8} {'shift':>8} {'inverts':>8}  result")
@@ -400,8 +544,35 @@ def main():
     else:
         note(f"SCAN PASS {arguments.level}: {count} chains of {min(lengths)} to {max(lengths)} flops "
              f"shift as the netlist says")
+
+    # CAPTURE
+    capture_failures = 0
+    totals = {"flops": 0, "held": 0, "differ": 0}
+    note()
+    note(f"{'capture':<38} {'flops':>8} {'held':>8} {'differ':>8} {'mismatch':>8} {'matches':>8}  result")
+    offset = 0
+    for index, chain in enumerate(chains):
+        flops = [(FlopProbe(probes, offset + position), into, out)
+                 for position, (_, into, out) in enumerate(parities[index])]
+        offset += len(flops)
+        result, problems = check_capture(chain, flops, inputs, unloaded, index, cycles)
+        for key in totals:
+            totals[key] += result[key]
+        capture_failures += bool(problems)
+        verdict = "ok" if not problems else "FAIL " + "; ".join(problems)
+        columns = [result[key] if not chain.errors else "-"
+                   for key in ("flops", "held", "differ", "mismatch", "matches")]
+        note(f"{chain.name:<38} " + " ".join(f"{column:>8}" for column in columns) + f"  {verdict}")
+    note()
+    note(f"captured with scan_en low: {totals['flops']} flops, {totals['held']} held by a closed clock "
+         f"gate, {totals['differ']} differ from a shift")
+    if capture_failures:
+        note(f"SCAN FAIL {arguments.level} capture: {capture_failures} of {count} chains fail")
+    else:
+        note(f"SCAN PASS {arguments.level} capture: {count} chains unload exactly the values taken at the "
+             f"one edge with scan_en low")
     (work / "report.txt").write_text("\n".join(report) + "\n")
-    return 1 if failures or missed or repeated else 0
+    return 1 if failures or missed or repeated or capture_failures else 0
 
 
 if __name__ == "__main__":
