@@ -56,11 +56,11 @@ if {$tile_mode eq "func"} {
 
 # DRIVERS AND LOADS
 
-# Lanes arrive from a neighbour's exit buffer, other inputs from a port buffer. The clock pin
-# takes the transition that the block's tree delivers at SS.
+# Lanes arrive from the lane buffer at a neighbour's output pin, other inputs from a port
+# buffer. The clock pin takes the transition that the block's tree delivers at SS.
 set lane_inputs [tile_ports {coef_west_in* ctrl_west_in* test_west_in wrap_east_in* prefix_west_in* suffix_east_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-set_driving_cell -lib_cell BUFx4f_ASAP7_75t_SL -pin Y $lane_inputs
+set_driving_cell -lib_cell BUFx6f_ASAP7_75t_SL -pin Y $lane_inputs
 set_input_transition 32.0 [tile_ports clk]
 set_load 2.0 [all_outputs]
 

@@ -504,18 +504,36 @@ channel included in the 2 fF.
 Feedthroughs
 ~~~~~~~~~~~~
 
-Each lane feedthrough is one buffer, fixed next to its input pin and driving the wire across
-the tile. The RTL's BUFx4f in LVT missed by about 17 ps at SS across 45 um, so the flow
-swaps every lane buffer for an SLVT BUFx6f, which leaves about 2 ps of slack at placement.
+Each lane feedthrough is one buffer, fixed next to its output pin, and the wire across the
+tile runs from the input pin to it. The RTL's BUFx4f in LVT missed by about 17 ps at SS across
+45 um, so the flow swaps every lane buffer for an SLVT BUFx6f. The buffer first sat at the
+input pin, with the wire on the output port's net, and the tile's timing view then left out
+that wire's delay, about 13 ps a tile at SS, so a lane across sixteen tiles read up to
+214.6 ps fast (see the view correlation record). On the input side the view keeps the wire in
+its arcs. A second buffer at the output pin would have kept both port nets short, but it cost
+10 ps a tile. The neighbour's lane buffer is the driving cell of a lane input in the tile's
+constraints.
+
 A port that also feeds the tile (``coef``, ``ctrl``, ``test`` and the first prefix lane) gets a
 tap buffer next to the pin, so that the port meets only buffers and the port buffering of the
 flow leaves both nets alone. Lane nets and lane buffers are dont_touch.
 
 Left to itself, the global router sent 78 of the 330 lane outputs across the tile on M2 for
 more than 2 um, and ``coef_east_out[66]`` missed its budget by 0.37 ps with 35 um of M2 and
-39 vias. Before global routing, the flow therefore gives the lane outputs the clock nets'
-layer range (M4 and M5), and after it replaces each lane's guide with one that climbs to M3
-at the buffer, turns into the pin's row and runs on M4 along that row to the pin.
+39 vias. Before global routing, the flow therefore gives the lane nets the clock nets' layer
+range (M4 and M5), and after it replaces each lane's guide with one that runs on M4 along the
+input pin's row to the buffer, with a drop on M3 to each load's row.
+
+Margins
+~~~~~~~
+
+The block is signed off through the tile's views, and its flat timing must pass too, so the
+tile keeps margin for what the views do not see. Flat hold inside a tile reads 4 to 6 ps worse
+than the tile alone, because the block's clock leaves reach the tile pin with their own slew
+and skew, and a view may be up to 10 ps away from flat timing on any path. The
+tile flow therefore repairs setup to 10 ps at placement and global routing and to 25 ps after
+the tree (routing took up to 14 ps back on route 3), and hold to 16 ps, so that the routed
+tile keeps at least 6 ps of hold and a few ps of setup at sign-off.
 
 Power grid
 ~~~~~~~~~~

@@ -54,12 +54,12 @@ themselves count every budget from the ideal edge and were not affected.
 Fixes
 -----
 
-* Tile flow: every lane gets a second buffer, an SLVT ``BUFx4f`` fixed at its output pin
-  (``lane_exit_*``). The wire across the tile now runs between two cells inside the tile, and
-  both port nets are stubs of a few microns, so the view's arcs hold the whole lane. The lane
-  guide runs from the lane buffer to the exit buffer.
-* Tile constraints: lane inputs are driven by that exit buffer, as the neighbour presents it,
-  and the clock pin takes the 32 ps transition that the block's leaf buffers deliver at SS.
+* Tile flow: the lane buffer is fixed at the output pin instead of the input pin, so the wire
+  across the tile is on the input port's net. The view keeps the wire of an input net inside
+  its arcs, as its lumped pin capacitance and the delay to the buffer, and the output net is a
+  stub of a few microns. The lane guide now runs from the input pin to the buffer.
+* Tile constraints: lane inputs are driven by a neighbour's lane buffer, as the block presents
+  it, and the clock pin takes the 32 ps transition that the block's leaf buffers deliver at SS.
 * View writer: each corner's view is characterized with the clock transition the block
   delivers (32, 20 and 15 ps at SS, TT and FF on route C) and the input transition of an exit
   buffer on its stub.
@@ -67,5 +67,12 @@ Fixes
   sessions as well, so both sessions count from the same kind of register.
 * Top clock tree: the top's registers are balanced to the tiles' registers, which also brings
   the two references together (see the clock plan).
+
+A first attempt kept the lane buffer at the input pin and added an SLVT ``BUFx4f`` exit buffer
+at the output pin, so that both port nets were stubs. That tile (scratch run on the frozen RTL
+with the lag-0 change) missed its own feedthrough budgets by up to 9.8 ps after the tree
+(``prefix_east_out[14]``, ``coef_east_out[11]``), about one buffer's delay, where tile route 3
+had +2.2 ps at the same stage. Across sixteen tiles that would cost the ``coef`` broadcast
+about 160 ps, so it was stopped at global routing and the buffer moved instead.
 
 The figures after the fixes are in the record of the run that carries them.

@@ -15,7 +15,7 @@ read_sdc $::env(TOP_FLOW)/tile_abstract.sdc
 # BOUNDARY TRANSITIONS
 # The view's arcs are characterized at one input transition each, so the clock pin gets the
 # transition that the block's leaf buffers deliver (route C: 32, 20 and 15 ps at SS, TT and FF)
-# and the other inputs that of a neighbour's exit buffer on its short stub.
+# and the other inputs that of a neighbour's lane buffer on its short stub.
 set clock_transition [dict get {slow 32.0 typical 20.0 fast 15.0} $corner]
 set input_transition [dict get {slow 12.0 typical 9.0 fast 7.0} $corner]
 set_input_transition $clock_transition [get_ports clk]

@@ -17,9 +17,12 @@ utl::info FLW 911 "$folded SLVT cells folded to LVT."
 
 # FEEDTHROUGHS
 
-# Each lane buffer becomes an SLVT BUFx6f at its input pin and drives the wire across, since
-# the RTL's BUFx4f misses 30 ps across the tile at SS. A port that also feeds the tile gets a
-# tap buffer, so the port meets buffers only and port buffering leaves it alone.
+# Each lane buffer becomes an SLVT BUFx6f, since the RTL's BUFx4f misses 30 ps across the tile
+# at SS. It is fixed at its output pin, so the wire across the tile is on the input port's net:
+# the timing view keeps an input net's wire inside its arcs, but left out the wire behind an
+# output pin's driver, 13 ps a tile when the buffer sat at the input pin. A port that also
+# feeds the tile gets a tap buffer at the input pin, so the port meets buffers only and port
+# buffering leaves it alone.
 set feedthroughs [pins::feedthrough_buffers]
 set taps {}
 set lane_master [[ord::get_db] findMaster $tile::feedthrough_master]
@@ -30,8 +33,9 @@ foreach buffer $feedthroughs {
     set in_net [[$buffer findITerm A] getNet]
     set out_net [[$buffer findITerm Y] getNet]
     set port [[lindex [$in_net getBTerms] 0] getName]
-    lassign [pins::where $port] x y
+    lassign [pins::where [[lindex [$out_net getBTerms] 0] getName]] x y
     pins::fix_near $buffer $x $y
+    lassign [pins::where $port] x y
     set tap [pins::tap_local_loads $port $tile::tap_master $feedthroughs]
     if {$tap ne ""} {
         $tap setDoNotTouch 1
@@ -41,35 +45,7 @@ foreach buffer $feedthroughs {
     $in_net setDoNotTouch 1
     $out_net setDoNotTouch 1
 }
-utl::info FLW 912 "[llength $feedthroughs] lane buffers fixed at their input pins, [llength $taps] tap buffers."
-
-# LANE EXITS
-
-# A second buffer sits at each lane's output pin, so the wire across the tile runs between two
-# cells and both port nets are short stubs. The timing view leaves out the wire between an
-# output pin and its driver, and with the wire on the port net it read 13 ps fast per tile.
-set exit_master [[ord::get_db] findMaster $tile::lane_exit_master]
-foreach buffer $feedthroughs {
-    set out_net [[$buffer findITerm Y] getNet]
-    set port [[lindex [$out_net getBTerms] 0] getName]
-    set name [string map {[ _ ] {}} "$tile::lane_exit_prefix$port"]
-    set exit [odb::dbInst_create $block $exit_master $name]
-    set across [odb::dbNet_create $block "${name}_across"]
-    $out_net setDoNotTouch 0
-    $buffer setDoNotTouch 0
-    [$buffer findITerm Y] disconnect
-    [$buffer findITerm Y] connect $across
-    $buffer setDoNotTouch 1
-    [$exit findITerm A] connect $across
-    [$exit findITerm Y] connect $out_net
-    lassign [pins::where $port] x y
-    pins::fix_near $exit $x $y
-    $exit setDoNotTouch 1
-    $across setDoNotTouch 1
-    $out_net setDoNotTouch 1
-}
-tile::global_connect
-utl::info FLW 916 "[llength $feedthroughs] lane exit buffers fixed at their output pins."
+utl::info FLW 912 "[llength $feedthroughs] lane buffers fixed at their output pins, [llength $taps] tap buffers."
 
 # SCAN
 

@@ -33,30 +33,31 @@ proc centre {box} {
 # LANE GUIDES
 
 # Where M4 is full, the router still drops a few lanes to M2 despite the clock range, so every
-# lane gets a guide of its own. It climbs to M3 at the buffer, turns on M3 into the row of the
-# pin and runs on M4 along that row, which holds the lane's own track, to the exit buffer.
+# lane gets a guide of its own. It runs on M4 from the input pin along the pin's row, which
+# holds the lane's own track, and at each load (the lane buffer at the output pin, and the tap
+# buffer at the input pin where there is one) turns on M3 into the load's row and drops to it.
 set m1 [$tech findLayer M1]
 set m2 [$tech findLayer M2]
 set m3 [$tech findLayer M3]
 set m4 [$tech findLayer $tile::lane_layer]
 foreach net $::tile_lane_nets {
     $net setSigType SIGNAL
-    lassign [centre [[pins::driver $net] getBBox]] x y
-    set buffer_x [cell_of $columns $x]
-    set buffer_y [cell_of $rows $y]
-    lassign [centre [[lindex [pins::loads $net] 0] getBBox]] x y
+    lassign [centre [[lindex [$net getBTerms] 0] getBBox]] x y
     set pin_x [cell_of $columns $x]
     set pin_y [cell_of $rows $y]
     foreach old [$net getGuides] {
         odb::dbGuide_destroy $old
     }
-    guide $net $m1 $m2 $columns $buffer_x $buffer_x $rows $buffer_y $buffer_y 1
-    guide $net $m2 $m3 $columns $buffer_x $buffer_x $rows $buffer_y $buffer_y
-    guide $net $m3 $m3 $columns $buffer_x $buffer_x $rows $buffer_y $pin_y
-    guide $net $m3 $m4 $columns $buffer_x $buffer_x $rows $pin_y $pin_y
-    guide $net $m4 $m4 $columns $buffer_x $pin_x $rows $pin_y $pin_y
-    guide $net $m3 $m4 $columns $pin_x $pin_x $rows $pin_y $pin_y
-    guide $net $m2 $m3 $columns $pin_x $pin_x $rows $pin_y $pin_y
-    guide $net $m1 $m2 $columns $pin_x $pin_x $rows $pin_y $pin_y 1
+    guide $net $m4 $m4 $columns $pin_x $pin_x $rows $pin_y $pin_y 1
+    foreach load [pins::loads $net] {
+        lassign [centre [$load getBBox]] x y
+        set load_x [cell_of $columns $x]
+        set load_y [cell_of $rows $y]
+        guide $net $m4 $m4 $columns $pin_x $load_x $rows $pin_y $pin_y
+        guide $net $m3 $m4 $columns $load_x $load_x $rows $pin_y $pin_y
+        guide $net $m3 $m3 $columns $load_x $load_x $rows $pin_y $load_y
+        guide $net $m2 $m3 $columns $load_x $load_x $rows $load_y $load_y
+        guide $net $m1 $m2 $columns $load_x $load_x $rows $load_y $load_y 1
+    }
 }
 utl::info FLW 941 "[llength $::tile_lane_nets] lane nets guided along M4."

@@ -36,8 +36,6 @@ namespace eval tile {
     # FEEDTHROUGHS
 
     variable feedthrough_master BUFx6f_ASAP7_75t_SL
-    variable lane_exit_master BUFx4f_ASAP7_75t_SL
-    variable lane_exit_prefix lane_exit_
     variable tap_master BUFx2_ASAP7_75t_L
 
     # LAYERS
@@ -303,17 +301,6 @@ proc tile::with_kept_cells_open {script} {
         $inst setDoNotTouch 1
     }
     return -code $code $result
-}
-
-proc tile::lane_exits {} {
-    variable lane_exit_prefix
-    set found [lmap inst [[ord::get_db_block] getInsts] {
-        if {[string match "$lane_exit_prefix*" [$inst getName]]} { set inst } else continue
-    }]
-    if {![llength $found]} {
-        error "tile::lane_exits: no lane exit buffer in the design"
-    }
-    return $found
 }
 
 proc tile::global_connect {} {
