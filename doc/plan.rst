@@ -585,12 +585,14 @@ We take the tile outline as the tile flow leaves it (44.928 x 164.16 um) and bui
 around it. The floorplan script reads the size from the tile's LEF, so a new tile size moves
 everything below without edits.
 
-* The core is exactly one tile tall, 164.16 um (608 rows).
+* The tiles stand in a row one tile tall, 164.16 um (608 rows), between six rows of the top's
+  own north and south of them. The core is 167.40 um tall (620 rows).
 * A channel of 4.32 um (80 sites) lies west of tile 0, between every two tiles and east of
   tile 15, 17 in all. The tile pitch is therefore 49.248 um.
 * The top region west of channel 0 is 24.192 um wide.
-* A margin of 2.16 um surrounds the core and carries the stubs from the edge pins to the tile
-  pins.
+* A margin of 2.16 um surrounds the tile row. East and west it lies outside the core. North
+  and south it holds 0.54 um of clearance and the six rows, which take the port buffers of
+  the samples and decisions.
 
 The core is then 24.192 + 4.32 + 16 x 49.248 = 816.48 um wide, and the die 820.8 x
 168.48 um, which is 4.87:1.
@@ -648,9 +650,39 @@ AHB-Lite, ``hclk``,          west   M4      centred at three quarters of the hei
 ``scan_in``, ``scan_out``
 ============================ ====== ======= ==================================================
 
-West pins are 0.48 um apart (10 M4 tracks). Samples and decisions go straight to the tiles
-without port buffers, because a buffer would have to sit in a channel up to 20 um away. Every
-other port gets a buffer next to its pin.
+West pins are 0.48 um apart (10 M4 tracks). Every port gets a buffer next to its pin.
+
+Port buffers
+~~~~~~~~~~~~
+
+Each sample and decision port reaches its tile pin through one buffer of its own, a
+BUFx2_ASAP7_75t_L fixed before global placement in the margin row nearest the tiles, at the
+x of its tile pin: ``rx_data`` in the north rows and ``dec_data`` in the south rows, in
+symbol order. A buffer whose site holds a tap takes the next row, then at most four sites to
+either side. Both nets of every buffer are dont_touch, and the floorplan check requires exactly
+one fixed buffer on each of the 384 ports, in its own margin's rows and within 0.5 um of its
+tile pin. A BUFx2 was chosen because the tile's constraints model the driver at ``sample_in``
+as a BUFx2_ASAP7_75t_R, which the LVT cell outdrives.
+
+The buffer's delay after the clock tree of the port buffer trial, with the 5 % derates and
+placement parasitics, is:
+
+======== ================== ====================
+Corner   Into sample_in     Into the 2 fF load
+======== ================== ====================
+SS       24.6 to 34.6 ps    25.2 to 27.2 ps
+TT       16.4 to 23.5 ps    17.5 to 18.6 ps
+FF       11.2 to 15.5 ps    11.7 to 12.3 ps
+======== ================== ====================
+
+The block's budgets are the specification's and count at the block ports, so the tile must
+leave the buffer its share. ``sample_in`` then arrives 400 ps (360 plus 40) and
+``decision_out`` takes an output delay of 410 ps (380 plus 30). The hold budgets stay 0,
+because the buffer only adds to the hold paths. The tile of route D was built with the
+earlier 360 and 380 ps, so it is held to the new budgets by its sign-off slack at those pins,
+and the tile's constraints take the new figures with its next build. In the trial the
+samples' hold into the tiles at FF went from -6.2 to 11.8 ps, and setup on the samples at SS
+from 253.3 to 218.8 ps.
 
 Scan
 ~~~~

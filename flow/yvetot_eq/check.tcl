@@ -1,6 +1,10 @@
 source $::env(TOP_FLOW)/setup.tcl
 load_design $::env(CHECK_DB)
 set block [ord::get_db_block]
+if {[info exists ::env(CHECK_FAULT)]} {
+    puts "fault planted by $::env(CHECK_FAULT)"
+    source $::env(CHECK_FAULT)
+}
 set tech [[ord::get_db] getTech]
 
 set failures 0
@@ -26,6 +30,8 @@ set core_west [microns [$core xMin]]
 set core_east [microns [$core xMax]]
 set core_south [microns [$core yMin]]
 set core_north [microns [$core yMax]]
+set tile_south [expr {[microns [$die yMin]] + $::env(TOP_MARGIN)}]
+set tile_north [expr {[microns [$die yMax]] - $::env(TOP_MARGIN)}]
 
 # OUTLINE
 
@@ -60,8 +66,8 @@ foreach entry $tiles {
     if {[$inst getOrient] ne "R0"} {
         lappend problems "orientation [$inst getOrient]"
     }
-    if {abs([microns [$box yMin]] - $core_south) > 1e-3 || abs([microns [$box yMax]] - $core_north) > 1e-3} {
-        lappend problems "not the full core height"
+    if {abs([microns [$box yMin]] - $tile_south) > 1e-3 || abs([microns [$box yMax]] - $tile_north) > 1e-3} {
+        lappend problems "not the full height between the margins"
     }
     if {abs($west / $grid_x - round($west / $grid_x)) > 1e-4 || abs([microns [$box yMin]] / $grid_y - round([microns [$box yMin]] / $grid_y)) > 1e-4} {
         lappend problems "off the site and track grid"
@@ -87,8 +93,8 @@ if {$region eq "NULL"} {
     set region_east [microns [$box xMax]]
     set tile_west [microns [[[lindex $tiles 0 1] getBBox] xMin]]
     set channels [linsert $channels 0 [expr {$tile_west - $region_east}]]
-    if {abs($region_west - $core_west) > 1e-3 || abs([microns [$box yMin]] - $core_south) > 1e-3
-            || abs([microns [$box yMax]] - $core_north) > 1e-3} {
+    if {abs($region_west - $core_west) > 1e-3 || abs([microns [$box yMin]] - $tile_south) > 1e-3
+            || abs([microns [$box yMax]] - $tile_north) > 1e-3} {
         fail region "top_region is not a full-height strip at the west end of the core"
     } elseif {$region_east - $region_west < 20.0 || $region_east - $region_west > 40.0} {
         fail region [format "top_region is %.3f um wide, planned about 24 um" [expr {$region_east - $region_west}]]
@@ -167,7 +173,7 @@ foreach bterm [$block getBTerms] {
         set iterm [[lindex $tiles $index 1] findITerm $tile_pin]
         set pin [$iterm getBBox]
         set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-        if {$where ne $wanted || $layer ne "M5" || abs($x - $pin_x) > [pins::dbu 0.024] || [$iterm getNet] ne [$bterm getNet]} {
+        if {$where ne $wanted || $layer ne "M5" || abs($x - $pin_x) > [pins::dbu 0.024]} {
             lappend misplaced "$name on $where $layer, not over tile $index $tile_pin"
         }
     } elseif {$name in {rx_valid dec_valid}} {
@@ -183,6 +189,94 @@ if {[llength $misplaced]} {
     fail pins "[llength $misplaced] misplaced, first [lindex $misplaced 0]"
 } else {
     pass pins "[llength [$block getBTerms]] ports on their planned edges and layers"
+}
+
+# PORT BUFFERS
+
+# Every sample and decision port meets exactly one buffer, fixed in the margin rows on its own
+# side at the x of the tile pin that it drives or reads, and that buffer meets the tile pin alone.
+set tolerance 0.5
+proc other_end {buffer net} {
+    foreach iterm [$buffer getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} && [$iterm getNet] ne $net} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+set problems {}
+set buffer_count 0
+foreach bus {rx_data dec_data} side {north south} {
+    set previous_x ""
+    foreach name [pins::bus $bus] {
+        set bit [lindex [regexp -inline {\[(\d+)\]$} $name] 1]
+        set index [expr {$bus eq "rx_data" ? $bit / 18 : $bit / 6}]
+        set tile_pin [expr {$bus eq "rx_data" ? "sample_in\[[expr {$bit % 18}]\]" : "decision_out\[[expr {$bit % 6}]\]"}]
+        set iterm [[lindex $tiles $index 1] findITerm $tile_pin]
+        set pin [$iterm getBBox]
+        set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+
+        set port_net [[$block findBTerm $name] getNet]
+        set cells [lmap item [$port_net getITerms] {$item getInst}]
+        if {[llength $cells] != 1 || [[[lindex $cells 0] getMaster] isBlock] || ![pins::is_buffer [lindex $cells 0]]} {
+            set names [lmap cell $cells {$cell getName}]
+            lappend problems "$name meets [expr {[llength $names] ? [join $names {, }] : {no cell}}], not one buffer"
+            continue
+        }
+        set buffer [lindex $cells 0]
+        set tile_net [other_end $buffer $port_net]
+        if {$tile_net eq "NULL" || [llength [$tile_net getITerms]] != 2 || [llength [$tile_net getBTerms]]
+                || [$iterm getNet] ne $tile_net} {
+            lappend problems "[$buffer getName] of $name does not meet tile $index $tile_pin alone"
+            continue
+        }
+
+        set box [$buffer getBBox]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set in_rows [expr {$side eq "north"
+            ? [microns [$box yMin]] >= $tile_north - 1e-3 && [microns [$box yMax]] <= $core_north + 1e-3
+            : [microns [$box yMax]] <= $tile_south + 1e-3 && [microns [$box yMin]] >= $core_south - 1e-3}]
+        if {[$buffer getPlacementStatus] ni {FIRM LOCKED}} {
+            lappend problems "[$buffer getName] of $name is [$buffer getPlacementStatus], not fixed"
+        } elseif {!$in_rows} {
+            lappend problems "[$buffer getName] of $name lies outside the $side margin rows"
+        } elseif {abs($x - $pin_x) > $tolerance} {
+            lappend problems [format "%s of %s lies %.3f um from tile %d %s" [$buffer getName] $name [expr {$x - $pin_x}] $index $tile_pin]
+        } elseif {$previous_x ne "" && $x <= $previous_x} {
+            lappend problems "[$buffer getName] of $name is out of symbol order"
+        }
+        set previous_x $x
+        incr buffer_count
+    }
+}
+
+# Share of the margin rows that cells take, port buffers, taps and repair cells alike.
+set row_area 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] >= $tile_north - 1e-3 || [microns [$box yMax]] <= $tile_south + 1e-3} {
+        set row_area [expr {$row_area + [microns [$box dx]] * [microns [$box dy]]}]
+    }
+}
+set margin_cells 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[microns [$box yMin]] >= $tile_north - 1e-3 || [microns [$box yMax]] <= $tile_south + 1e-3} {
+        set margin_cells [expr {$margin_cells + [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+}
+if {$buffer_count != 384 && ![llength $problems]} {
+    lappend problems "$buffer_count buffered ports found, 384 expected"
+}
+if {$row_area == 0} {
+    lappend problems "the floorplan has no rows in the margins"
+}
+if {[llength $problems]} {
+    fail port_buffers "[llength $problems] problems, first [lindex $problems 0]"
+} else {
+    pass port_buffers [format "%d sample and decision ports each meet one fixed buffer within %.1f um of their tile pin, margin rows %.1f %% full" \
+        $buffer_count $tolerance [expr {100 * $margin_cells / $row_area}]]
 }
 
 # LAYERS

@@ -42,12 +42,17 @@ foreach inst [$block getInsts] {
 set region_width [snap [expr {$logic_area / $::env(TOP_REGION_UTIL) / $tile_height}]]
 set region_width [expr {max($region_width, $::env(TOP_REGION_MIN))}]
 
+# The core reaches into the north and south margins, up to the tile's own 0.54 um from the die
+# edge, so both margins hold six rows for the sample and decision port buffers. The die stays
+# one tile plus two margins tall.
+set edge_clearance 0.54
+set tile_y $margin
 set core_x $margin
-set core_y $margin
+set core_y $edge_clearance
 set core_width [expr {$region_width + $channel + 16 * $pitch}]
-set core_height $tile_height
+set core_height [expr {$tile_height + 2 * ($margin - $edge_clearance)}]
 set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_height [expr {$tile_height + 2 * $margin}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -55,6 +60,8 @@ source $platform/openRoad/make_tracks.tcl
 
 puts [format "logic area %.1f um2, top region %.3f um, tile pitch %.3f um" $logic_area $region_width $pitch]
 puts [format "die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "%d port buffer rows in each of the north and south margins" \
+    [expr {round(($margin - $edge_clearance) / 0.27)}]]
 
 # TILE PLACEMENT
 set first_tile [expr {$core_x + $region_width + $channel}]
@@ -62,16 +69,16 @@ foreach entry $tiles {
     lassign $entry index inst
     set x [expr {$first_tile + $index * $pitch}]
     $inst setOrient R0
-    $inst setLocation [dbu $x] [dbu $core_y]
+    $inst setLocation [dbu $x] [dbu $tile_y]
     $inst setPlacementStatus FIRM
-    puts [format "tile %2d %-24s at %.3f %.3f" $index [$inst getName] $x $core_y]
+    puts [format "tile %2d %-24s at %.3f %.3f" $index [$inst getName] $x $tile_y]
 }
 
 # TOP REGION
 # The top's own logic is fenced at the west end. Cells that later tools add join no group
 # and may fill the channels.
 set region [odb::dbRegion_create $block top_region]
-odb::dbBox_create $region [dbu $core_x] [dbu $core_y] [dbu [expr {$core_x + $region_width}]] [dbu [expr {$core_y + $core_height}]]
+odb::dbBox_create $region [dbu $core_x] [dbu $tile_y] [dbu [expr {$core_x + $region_width}]] [dbu [expr {$tile_y + $tile_height}]]
 $region setRegionType INCLUSIVE
 set group [odb::dbGroup_create $region top_logic]
 foreach inst [$block getInsts] {

@@ -18,14 +18,8 @@ foreach line [split $messages \n] {
 repair_tie_fanout -separation 1.0 TIEHIx1_ASAP7_75t_L/H
 repair_tie_fanout -separation 1.0 TIELOx1_ASAP7_75t_L/L
 
-# SAMPLE AND DECISION NETS
-# Samples and decisions meet the tile pins straight across the margin, so neither placement
-# nor port buffering may put a cell on them.
-foreach port [$block getBTerms] {
-    if {[string match {rx_data\[*} [$port getName]] || [string match {dec_data\[*} [$port getName]]} {
-        [$port getNet] setDoNotTouch 1
-    }
-}
+# SAMPLE AND DECISION PORT BUFFERS
+source $::env(TOP_FLOW)/port_buffers.tcl
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) \
@@ -35,8 +29,11 @@ global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DE
 # The top's flops join the sixteen chains behind tile 0, where each chain has come back west.
 # Chain c takes stripe c of the flops, north first, from scan_west_out[c] of tile 0, which sits
 # at that stripe's height, to scan_out[c]. scan_in meets tile 0 straight, as in the RTL, so every
-# tile input keeps its RTL function and only the scan outputs change. The clk flops come first,
-# after the tile's own lockup latch, then the hclk flops, and a lockup latch closes each domain.
+# tile input keeps its RTL function and only the scan outputs change. A chain runs through most
+# of its clk flops, a lockup latch, the hclk flops and a second latch, and ends on its last few
+# clk flops, so scan_out leaves a clk register like every other output. Each latch takes its
+# domain's port clock, ahead of every clock gate, so the tree builder balances it with the
+# plain registers.
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
     while {![llength [$net getBTerms]]} {
@@ -46,15 +43,28 @@ proc clock_source {inst} {
     return [[lindex [$net getBTerms] 0] getName]
 }
 proc lockup {net tail name} {
+    global block
     set latch [scan::new_inst DLLx1_ASAP7_75t_L $name]
     set output [scan::new_net ${name}_q]
     scan::connect $latch D $net
-    scan::connect $latch CLK [[$tail findITerm CLK] getNet]
+    scan::connect $latch CLK [[$block findBTerm [clock_source $tail]] getNet]
     scan::connect $latch Q $output
     scan::place_at $latch {*}[scan::centre $tail]
     return $latch
 }
+proc stitch {group previous} {
+    foreach inst $group {
+        scan::connect $inst SI $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [scan::new_net "[$inst getName]_qn"]
+            scan::connect $inst QN $previous
+        }
+    }
+    return $previous
+}
 
+set tail_flops 4
 set flops [lmap entry [lsort -integer -decreasing -index 0 [lmap inst [scan::flops] {
     list [lindex [scan::centre $inst] 1] $inst
 }]] {lindex $entry 1}]
@@ -78,23 +88,30 @@ for {set chain 0} {$chain < 16} {incr chain} {
             lappend compute $inst
         }
     }
-    set latch ""
-    foreach group [list $compute $host] tag {compute host} {
-        if {![llength $group]} continue
-        foreach inst $group {
-            scan::connect $inst SI $previous
-            set previous [[$inst findITerm QN] getNet]
-            if {$previous eq "NULL"} {
-                set previous [scan::new_net "[$inst getName]_qn"]
-                scan::connect $inst QN $previous
-            }
-        }
-        set latch [lockup $previous [lindex $group end] "scan_lockup_${tag}_$chain"]
-        set previous [[$latch findITerm Q] getNet]
+    if {[llength $compute] <= $tail_flops} {
+        error "chain $chain has [llength $compute] clk flops, too few to end on"
     }
-    # The last latch drives the port in place of its own net.
-    scan::connect $latch Q $port_net
-    odb::dbNet_destroy $previous
+    if {[llength $host]} {
+        set head [lrange $compute 0 end-$tail_flops]
+        set tail [lrange $compute end-[expr {$tail_flops - 1}] end]
+        set previous [stitch $head $previous]
+        set latch [lockup $previous [lindex $head end] "scan_lockup_compute_$chain"]
+        set previous [stitch $host [[$latch findITerm Q] getNet]]
+        set latch [lockup $previous [lindex $host end] "scan_lockup_host_$chain"]
+        set previous [stitch $tail [[$latch findITerm Q] getNet]]
+    } else {
+        set previous [stitch $compute $previous]
+    }
+    # What the tile's scan output drove, the port or the placer's buffer ahead of it, moves onto
+    # the last flop's own output net, which may also feed its logic.
+    foreach load [$port_net getITerms] {
+        $load disconnect
+        $load connect $previous
+    }
+    foreach port [$port_net getBTerms] {
+        $port connect $previous
+    }
+    odb::dbNet_destroy $port_net
     puts [format "chain %2d: %3d clk and %3d hclk flops" $chain [llength $compute] [llength $host]]
 }
 

@@ -46,9 +46,15 @@ proc tiles_in_order {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] getName] ne "yvetot_tile"} continue
         set net [[$inst findITerm {sample_in[0]}] getNet]
+        if {$net ne "NULL" && ![llength [$net getBTerms]]} {
+            set driver [pins::driver $net]
+            if {$driver ne "NULL" && [pins::is_buffer [$driver getInst]]} {
+                set net [[[$driver getInst] findITerm A] getNet]
+            }
+        }
         set port [expr {$net eq "NULL" ? "" : [lindex [$net getBTerms] 0]}]
         if {$port eq "" || ![regexp {^rx_data\[(\d+)\]$} [$port getName] -> bit]} {
-            error "[$inst getName]: sample_in\[0\] is not driven straight from rx_data"
+            error "[$inst getName]: sample_in\[0\] is not driven from rx_data, straight or through its port buffer"
         }
         lappend tiles [list [expr {$bit / 18}] $inst]
     }
