@@ -77,9 +77,8 @@ set_output_delay {*}$host -min 0 $host_outputs
 # TEST PORTS
 set_input_delay {*}$compute -max 360 $test_inputs
 set_input_delay {*}$compute -min 0 $test_inputs
-# scan_out leaves the lockup latch that ends its chain in the top, which opens on the falling
-# edge of clk or hclk, half a cycle late, and carries nothing in functional use, so its outside
-# budget is 200 ps.
+# scan_out leaves the last clk flop of its chain and carries nothing in functional use, so its
+# outside budget is 200 ps.
 set_output_delay {*}$compute -max 200 [get_ports {scan_out[*]}]
 set_output_delay {*}$compute -min 0 [get_ports {scan_out[*]}]
 

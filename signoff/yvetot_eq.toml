@@ -81,12 +81,6 @@ from = ["rst_n"]
 reason = "rst_n clears both stages of the compute reset synchronizer and reaches hclk through the two-stage synchronizer of its copy there; every other register takes the compute reset from those stages"
 
 [[crossing]]
-scheme = "other"
-from = ["scan_lockup_host_*"]
-to = ["scan_out"]
-reason = "the chains of the top region's north stripes end on a lockup latch in hclk; scan_out is read only while shifting, with both clocks from the tester, and carries no data in functional use"
-
-[[crossing]]
 scheme = "qualified"
 from = ["command_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer of the other domain"
