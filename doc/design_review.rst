@@ -58,7 +58,12 @@ or run that covers it.
      - serious
      - Both prefix directions run and each tile keeps its own carry loop. ``coef``, ``ctrl``
        and ``wrap`` use one LVT buffer per tile, held to 30 ps pin to pin.
-     - tile and top placement runs (lane slack at SS), runs/2026-12-24-placement.rst
+     - open: run records *First placements*, section "Top" (lane slack of the whole block at
+       7 taps, SS and ideal clocks: ``wrap`` +305 ps, ``coef`` +188 ps, ``ctrl`` +122 ps), and
+       *Tile routing*, section "Route 3" (tile sign-off, +0.8 ps on ``coef_east_out[78]``).
+       Not yet shown on a routed block: flat timing of top route C with tile route 2 misses
+       setup at SS by 125.5 ps at tile 15 (``coefficients[66]``), in *Top clock tree and
+       routing*, section "Route C", and the top has not been built on tile route 3
    * - 7
      - A host swap written over AHB-Lite takes effect in cycle N or N+1 depending on the
        ``hclk`` phase, so the model cannot predict the decisions.
@@ -70,7 +75,10 @@ or run that covers it.
        wire delay does not, so tile 15 arrives 50 to 70 ps late.
      - serious
      - Trunk to the middle of the block, then a balanced binary tree of equal branches.
-     - clock tree run, not yet built (open)
+     - run record *Top clock tree and routing*, sections "Trees 3 and 4" and "Route C": the
+       tile pins of route C lie within 18.6 ps of each other. The tree still misses the
+       plan's 250 ps from the block pin to the tile pins (380.5 ps at SS) and the block's
+       insertion delay and skew limits, as the same section lists
    * - 9
      - 27,000 cells at 0.10 um2 fill a 37 um tile to 53% before taps, tree and repair.
      - serious
@@ -81,7 +89,11 @@ or run that covers it.
        about 0.2%, so an even split starves the top.
      - minor
      - Top 2.0%, tile 1.0%, the top analysed with bump-site feed points.
-     - IR-drop run, not yet made (open)
+     - open: sign-off of top route C (*Top clock tree and routing*, section "Route C") gives
+       2.26 % on VDD and 2.84 % on VSS against 2.0 %. The tile meets its 1.0 % in the
+       sign-off of tile route 3 (*Tile routing*, section "Route 3"). Missing are a grid that
+       brings the top under 2.0 % and a run fed at the bump sites, because sign-off still
+       feeds the top over every M9 supply pin
    * - 11
      - A clock-gate test enable from ``test_mode`` passes the clock in capture, so a stuck
        enable is never seen.

@@ -165,6 +165,12 @@ The minimum low times are 32 ``clk`` and 8 ``hclk`` cycles for ``rst_n``, and 8 
 and 8 ``clk`` cycles for ``hresetn``. When ``rst_n`` rises with setup before a ``clk`` edge,
 the first beat taken is the one sampled two edges after that edge.
 
+Both clocks must run during either reset. A reset shorter than its minimum, or ``clk``
+stopped for a whole ``hclk`` period while ``rst_n`` is low, can leave the two FIFOs' pointers
+out of step, and the AHB-Lite port then holds ``hreadyout`` low until the next reset of full
+length. With the minimums met and between 1 and 8 ``clk`` edges in every ``hclk`` period, the
+port never waits on a full command FIFO, because it has one command in flight at a time.
+
 With ``test_mode`` high the reset synchronizers are bypassed, so that scan controls both
 resets directly:
 

@@ -2,10 +2,13 @@ include = "signoff/yvetot_eq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+work = "build/yvetot_eq"
+
 [files]
-synth = "build/yvetot_eq/1_synth.v"
-odb = "build/yvetot_eq/6_final.odb"
-gds = "build/yvetot_eq/6_final.gds"
+synth = "$work/1_synth.v"
+odb = "$work/6_final.odb"
+gds = "$work/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +20,9 @@ sdc = ["constraints/yvetot_eq.shift.sdc"]
 
 [[macro]]
 name = "yvetot_tile"
-lef = "build/yvetot_eq/tile/yvetot_tile.lef"
+lef = "$work/tile/yvetot_tile.lef"
 gds = "build/yvetot_tile/results/asap7/yvetot_tile/base/6_final.gds"
-lib = { slow = "build/yvetot_eq/tile/yvetot_tile_slow.lib", typical = "build/yvetot_eq/tile/yvetot_tile_typical.lib", fast = "build/yvetot_eq/tile/yvetot_tile_fast.lib" }
+lib = { slow = "$work/tile/yvetot_tile_slow.lib", typical = "$work/tile/yvetot_tile_typical.lib", fast = "$work/tile/yvetot_tile_fast.lib" }
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -84,3 +87,8 @@ reason = "rst_n clears both stages of the compute reset synchronizer and reaches
 scheme = "qualified"
 from = ["command_fifo.storage", "response_fifo.storage"]
 reason = "FIFO words, read only below the synchronized Gray write pointer of the other domain"
+
+[[coverage.exclude]]
+module = "yvetot_ahb_port"
+text = ["end else if (!command_full) begin"]
+reason = "the port stays in PUSH only with the command FIFO full, and that needs four commands in flight; the port holds one at a time, the register file pops a command in the cycle it pushes its response, and the reset handshake clears all four pointers together, so the FIFO shows at most one entry while the port is in PUSH. An unbounded proof (abc pdr) on a scratch model of the port, both FIFOs and the crossing control (1 to 8 clk edges per hclk period, resets at their minimum lengths), not kept in the repository, holds the state unreachable; a reset shorter than its minimum reaches it, and the host then waits until the next full reset"
