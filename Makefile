@@ -5,7 +5,7 @@ SHELL := /bin/bash
 
 ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
-THREADS := 6
+THREADS := 8
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 # CONTENT STAMPS
@@ -156,6 +156,23 @@ test-check-tile:
 	@grep -q "pin pair" $(TILE_WORK)/bad_case.log || { cat $(TILE_WORK)/bad_case.log; exit 1; }
 	@echo "check_floorplan rejects tests/cases/yvetot_tile_pin_offset.def as it should"
 
+# Lanes on M4 across the routed tile. Both targets read the database as it stands and build
+# nothing, so TILE_LANES_DB can name any routed tile.
+.PHONY: check-lanes-tile test-lanes-tile
+TILE_LANES_DB ?= $(TILE_RESULTS)/6_final.odb
+TILE_LANES = $(OPENROAD) flow/yvetot_tile/lanes.tcl
+
+check-lanes-tile:
+	CHECK_DB=$(TILE_LANES_DB) $(TILE_LANES)
+
+test-lanes-tile:
+	@if log=$$(CHECK_DB=$(TILE_LANES_DB) CHECK_FAULT=tests/cases/yvetot_tile_bent_lane.tcl $(TILE_LANES) 2>&1); then \
+	    echo "$$log" | tail -20; echo "lanes.tcl accepted tests/cases/yvetot_tile_bent_lane.tcl"; exit 1; \
+	fi; \
+	echo "$$log" | grep -q 'FAIL lanes: coef_east_out\[0\]: .*M2 away from its ends' \
+	    || { echo "$$log" | tail -20; exit 1; }
+	@echo "lanes.tcl rejects tests/cases/yvetot_tile_bent_lane.tcl as it should"
+
 ci-tile: place-tile
 	$(MAKE) --no-print-directory check-tile
 	$(MAKE) --no-print-directory test-check-tile
@@ -179,8 +196,12 @@ help:
 
 .PHONY: function xcheck test-xcheck ci
 
+FUNCTION_JOBS := 10
+
+# The RTL is frozen, so coverage runs with the benches and mutants.
 function:
-	signoff run signoff/yvetot_eq.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run signoff/yvetot_eq.toml --only lock,design,bench,mutants,coverage -j $(FUNCTION_JOBS) \
+	    --out build/signoff/function
 
 xcheck:
 	tests/xcheck/run.sh
@@ -206,22 +227,68 @@ define run-steps
 	test $$failed -eq 0
 endef
 
-# The function checks and the flows share nothing, so CI runs the two groups side by side,
-# each with its output kept together.
-CI_FUNCTION_STEPS := function xcheck test-xcheck test-bench-test-mode
-CI_FLOW_STEPS := ci-tile early-tile place-top check-top early-top
+# Steps side by side, each into its own log, which is printed once the step has ended. The
+# summary line counts them as run-steps does.
+define run-side-by-side
+	@mkdir -p build/ci
+	@pids=(); \
+	for step in $(1); do \
+	    $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 & pids+=($$!); \
+	done; \
+	passed=0; failed=0; failures=""; index=0; \
+	for step in $(1); do \
+	    echo "=== $$step"; \
+	    if wait $${pids[$$index]}; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
+	    cat build/ci/$$step.log; \
+	    index=$$((index + 1)); \
+	done; \
+	echo "failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+endef
 
-.PHONY: ci-function ci-flow
-ci-function:
-	$(call run-steps,$(CI_FUNCTION_STEPS))
+# CI FLOW
 
-# CI builds the tile through placement only, so the top's views come from the placed tile.
-ci-flow: export TOP_TILE_DB = $(TILE_RESULTS)/3_place.odb
-ci-flow:
-	$(call run-steps,$(CI_FLOW_STEPS))
+# CI takes the tile through global placement only. Scan is stitched and every endpoint is
+# asserted constrained by then, while setup repair and legalization would take most of the
+# placement time. The floorplan check and the early run need neither.
+TILE_GLOBAL_PLACE := $(TILE_RESULTS)/3_3_place_gp.odb
+
+# One stage per call: the ORFS stages have no dependencies between them, so a parent
+# jobserver could otherwise run them at once.
+$(TILE_GLOBAL_PLACE): $(TILE_STAMPS)/place.sha | $(TILE_RESULTS)/2_floorplan.odb
+	$(TILE_ORFS) do-3_1_place_gp_skip_io
+	$(TILE_ORFS) do-3_2_place_iop
+	$(TILE_ORFS) do-3_3_place_gp
+
+.PHONY: ci-place-tile ci-check-tile ci-early-tile ci-flow ci-xcheck
+ci-place-tile: $(TILE_GLOBAL_PLACE)
+
+# These two read the placed tile and build nothing: run side by side, their own makes would
+# both rewrite the tile's stamps.
+ci-check-tile:
+	CHECK_DB=$(TILE_GLOBAL_PLACE) $(TILE_CHECK)
+
+ci-early-tile:
+	signoff run signoff/yvetot_tile.toml --early $(TILE_GLOBAL_PLACE)
+
+# The top is not placed in CI. Its early run reads the synthesized netlist, with tile views
+# taken from the tile's global placement.
+ci-flow: export TOP_TILE_DB = $(TILE_GLOBAL_PLACE)
+ci-flow: ci-place-tile
+	$(call run-side-by-side,ci-check-tile ci-early-tile ci-early-top)
+
+# CI
+
+# Both runs of the four-state check write the same folder, so they take turns.
+ci-xcheck:
+	$(call run-steps,xcheck test-xcheck)
+
+CI_STEPS := function ci-xcheck test-bench-test-mode test-check-tile ci-flow
 
 ci:
-	$(MAKE) --no-print-directory -j 2 --output-sync=recurse ci-function ci-flow
+	$(call run-side-by-side,$(CI_STEPS))
 
 # SIGN-OFF
 

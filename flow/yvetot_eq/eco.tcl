@@ -75,6 +75,7 @@ foreach net [$block getNets] {
         odb::dbWire_destroy $wire
     }
 }
+source $::env(TOP_FLOW)/lane_guides.tcl
 detailed_route -output_drc $build/5_3_eco_drc.rpt -drc_report_iter_step 5 -verbose 1
 puts "eco detailed route: [detailed_route_num_drvs] DRC violations"
 write_db $build/5_3_eco.odb

@@ -56,11 +56,114 @@ proc straightness {net layer} {
     return ""
 }
 
+# A sample or decision net runs from the edge pin or the tile pin to the port buffer, which
+# stands in the margin rows between them, so each is a stub of at most a few microns. It must
+# stay inside the box that holds the buffer and its pins, widened by 1 um. Pin access at the
+# buffer takes a track or two of jog on such a stub, so its tracks are not counted.
+proc buffered_straightness {net buffer} {
+    set shapes [wire_shapes $net]
+    if {![llength $shapes]} {
+        return "not routed"
+    }
+    set margin [expr {[[ord::get_db_block] getDbUnitsPerMicron] * 1.0}]
+    set box [$buffer getBBox]
+    set x_low [$box xMin]; set y_low [$box yMin]; set x_high [$box xMax]; set y_high [$box yMax]
+    set ends {}
+    foreach port [$net getBTerms] {
+        foreach pin [$port getBPins] {
+            lappend ends {*}[$pin getBoxes]
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend ends [$iterm getBBox]
+        }
+    }
+    foreach end $ends {
+        set x_low [expr {min($x_low, [$end xMin])}]
+        set y_low [expr {min($y_low, [$end yMin])}]
+        set x_high [expr {max($x_high, [$end xMax])}]
+        set y_high [expr {max($y_high, [$end yMax])}]
+    }
+    foreach shape $shapes {
+        lassign $shape shape_layer via x0 y0 x1 y1
+        if {$x0 < $x_low - $margin || $x1 > $x_high + $margin || $y0 < $y_low - $margin || $y1 > $y_high + $margin} {
+            return "leaves the span of its port buffer and pins ([expr {$via ? "via" : $shape_layer}] at\
+                    [format %.2f [expr {$x0 / 1000.0}]], [format %.2f [expr {$y0 / 1000.0}]] to\
+                    [format %.2f [expr {$x1 / 1000.0}]], [format %.2f [expr {$y1 / 1000.0}]])"
+        }
+    }
+    return ""
+}
+
+proc port_buffer_of {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isBlock] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc sample_port_of {buffer} {
+    foreach iterm [$buffer getITerms] {
+        set other [$iterm getNet]
+        if {$other eq "NULL"} continue
+        foreach port [$other getBTerms] {
+            if {[regexp {^(rx_data|dec_data)\[} [$port getName]]} {
+                return $port
+            }
+        }
+    }
+    return ""
+}
+
+# Tile output pin to the next tile's input pin through channel buffers, or "" if the net is
+# not the first piece of such a lane.
+proc split_lane {net} {
+    set seen 0
+    for {set hop 0} {$hop < 8} {incr hop} {
+        set iterms [$net getITerms]
+        if {[llength [$net getBTerms]] || [llength $iterms] != 2} {
+            return ""
+        }
+        set load [lindex [lmap iterm $iterms {
+            if {[$iterm isInputSignal]} { set iterm } else continue
+        }] 0]
+        if {$load eq ""} {
+            return ""
+        }
+        set inst [$load getInst]
+        if {[[$inst getMaster] isBlock]} {
+            return [expr {$seen ? [$inst getName] : ""}]
+        }
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return ""
+        }
+        incr seen
+        set net ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {$net eq "" || $net eq "NULL"} {
+            return ""
+        }
+    }
+    return ""
+}
+
 # NETS
-# Samples and decisions join an edge pin to a tile pin on M5. A lane joins two tile pins
-# across a channel on M4; lanes that gained a buffer in the channel are not straight by design.
+# Samples and decisions join an edge pin to a tile pin through a port buffer, so each is two
+# stubs across the margin. A lane joins two tile pins
+# across a channel on M4. Lanes that gained a buffer in the channel are counted and left out,
+# and so is the wrap turn, which joins two pins of the last tile and turns on M5.
 set checked(sample) 0
 set checked(lane) 0
+set checked(turn) 0
+set checked(split) 0
 set failures {}
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -69,25 +172,40 @@ foreach net [$block getNets] {
     set tile_pins [lmap iterm $iterms {
         if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue
     }]
-    if {[llength $bterms] == 1 && [llength $iterms] == 1 && [llength $tile_pins] == 1
+    set buffer [port_buffer_of $net]
+    if {$buffer ne "" && [llength $iterms] == 1 && [llength $bterms] == 1
             && [regexp {^(rx_data|dec_data)\[} [[lindex $bterms 0] getName]]} {
         set kind sample
-        set layer M5
+    } elseif {$buffer ne "" && ![llength $bterms] && [llength $iterms] == 2 && [llength $tile_pins] == 1
+            && [sample_port_of $buffer] ne ""} {
+        set kind sample
     } elseif {![llength $bterms] && [llength $iterms] == 2 && [llength $tile_pins] == 2} {
+        if {[[lindex $tile_pins 0] getInst] eq [[lindex $tile_pins 1] getInst]} {
+            incr checked(turn)
+            continue
+        }
         set kind lane
         set layer M4
     } else {
+        if {[llength $tile_pins] == 1 && [[lindex $tile_pins 0] isOutputSignal] && [split_lane $net] ne ""} {
+            incr checked(split)
+        }
         continue
     }
     incr checked($kind)
-    set problem [straightness $net $layer]
+    if {$kind eq "sample"} {
+        set problem [buffered_straightness $net $buffer]
+    } else {
+        set problem [straightness $net $layer]
+    }
     if {$problem ne ""} {
         lappend failures "[$net getName] $problem"
     }
 }
 puts "$checked(sample) sample and decision nets, $checked(lane) lane nets checked"
-if {$checked(sample) != 48 * 6 + 48 * 2 || $checked(lane) == 0} {
-    puts "FAIL lanes: expected 384 sample and decision nets and some lanes"
+puts "left out: $checked(turn) wrap turns, $checked(split) lanes split by channel buffers"
+if {$checked(sample) != 2 * (48 * 6 + 48 * 2) || $checked(lane) == 0} {
+    puts "FAIL lanes: expected 768 sample and decision nets, two for each port, and some lanes"
     exit 1
 }
 if {[llength $failures]} {

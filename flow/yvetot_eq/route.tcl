@@ -50,6 +50,7 @@ if {$antennas} {
 }
 
 # DETAILED ROUTE
+source $::env(TOP_FLOW)/lane_guides.tcl
 detailed_route -output_drc $build/5_2_route_drc.rpt -output_maze $build/5_2_maze.log \
     -drc_report_iter_step 5 -verbose 1
 puts "detailed route: [detailed_route_num_drvs] DRC violations"

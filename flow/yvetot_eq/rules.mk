@@ -2,7 +2,7 @@ include flow/yvetot_eq/config.mk
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top
 .PHONY: early-top check-top check-clock-top abstract-tile picture-top picture-route-top
-.PHONY: test-clock-top test-lanes-top test-gds-top check-lanes-top
+.PHONY: test-clock-top test-check-top test-lanes-top test-gds-top check-lanes-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_2_pdn.odb
@@ -41,11 +41,11 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/floorplan.sha,\
 $(eval $(call content-stamp,$(TOP_STAMPS)/pdn.sha,\
     $(call top-hash,$(TOP_FLOW)/pdn.tcl)))
 $(eval $(call content-stamp,$(TOP_STAMPS)/place.sha,\
-    $(call top-hash,$(TOP_FLOW)/place.tcl $(TOP_SDC) constraints/yvetot_eq.func.sdc $(TOP_TILE_LIBS)); \
+    $(call top-hash,$(TOP_FLOW)/place.tcl $(TOP_FLOW)/port_buffers.tcl $(TOP_SDC) constraints/yvetot_eq.func.sdc $(TOP_TILE_LIBS)); \
     $(call hash-words,$(TOP_PLACE_DENSITY) $(TOP_SETUP_MARGIN))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/arrivals.tcl $(TOP_TILE_LATENCIES)); \
-    $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN))))
+    $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN) $(TOP_BALANCE_TOLERANCE))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS))))
@@ -144,6 +144,14 @@ $(TOP_BUILD)/5_route.png: $(TOP_BUILD)/6_final.odb $(TOP_FLOW)/picture.tcl
 early-top: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/yvetot_eq.toml --early $<
 
+# CI does not place the top, so its early run reads the netlist. The tile views come from
+# whichever tile database TOP_TILE_DB names, and are made beside the netlist. The slow
+# corner's run writes the LEF as well.
+.PHONY: ci-early-top
+ci-early-top:
+	$(MAKE) --no-print-directory -j 4 $(TOP_BUILD)/1_synth.v $(TOP_TILE_LIBS)
+	signoff run signoff/yvetot_eq.toml --early $(TOP_BUILD)/1_synth.v
+
 check-top: $(TOP_BUILD)/3_place.odb
 	CHECK_DB=$< $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl | tee $(TOP_BUILD)/check.log
 
@@ -160,7 +168,7 @@ define top-bad-case
 	@if $(2) > $(TOP_BUILD)/bad_cases/$(1).log 2>&1; then \
 	    echo "$(1): the check accepted the bad case"; exit 1; \
 	fi
-	@grep -q "$(3)" $(TOP_BUILD)/bad_cases/$(1).log || { tail -20 $(TOP_BUILD)/bad_cases/$(1).log; exit 1; }
+	@grep -q "$(strip $(3))" $(TOP_BUILD)/bad_cases/$(1).log || { tail -20 $(TOP_BUILD)/bad_cases/$(1).log; exit 1; }
 	@echo "$(1): rejected as it should be"
 endef
 
@@ -169,10 +177,19 @@ test-clock-top: $(TOP_BUILD)/4_cts.odb
 	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_clock_detour.tcl $(TOP_OPENROAD) $(TOP_FLOW)/arrivals.tcl,\
 	    FAIL match)
 
+# The reason stays on the command's line, because a line break would put a space ahead of it.
+test-check-top: $(TOP_BUILD)/3_place.odb
+	$(call top-bad-case,port_buffer_moved,\
+	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_port_buffer_moved.tcl \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl,FAIL port_buffers: .*rx_data\[100\])
+	$(call top-bad-case,port_buffer_removed,\
+	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_port_buffer_removed.tcl \
+	    $(TOP_OPENROAD) $(TOP_FLOW)/check.tcl,FAIL port_buffers: .*dec_data\[40\])
+
 test-lanes-top: $(TOP_BUILD)/5_route.odb
 	$(call top-bad-case,bent_lane,\
 	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_bent_lane.tcl $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl,\
-	    FAIL .*suffix_west_out)
+	    FAIL lanes: .* is bent)
 
 # The bad case leaves out the technology LEF, whose vias the DEF names.
 test-gds-top: $(TOP_BUILD)/6_final.gds

@@ -116,11 +116,18 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs two groups side by side. One holds the sign-off command's function checks
-(`signoff run --only lock,design,bench,mutants`), the four-state check and its bad case, and
-the test_mode bench run's bad case. The other holds the tile flow through placement with the
-floorplan and scan check and its bad case, `signoff run --early` on both levels, and the top
-flow through placement. Each group ends with a line `N passed, N failed`.
+It runs five steps side by side, each into its own log under `build/ci/`, and ends with a
+line `N passed, N failed`:
+
+- the sign-off command's function checks (`signoff run --only lock,design,bench,mutants,coverage`),
+- the four-state check and its bad case,
+- the test_mode bench run's bad case,
+- the tile floorplan check's bad case,
+- the tile flow through global placement, then side by side the floorplan and scan check on
+  it, `signoff run --early` on it, and `signoff run --early` on the top's synthesized netlist
+  with tile views taken from that placement.
+
+The top is not placed in CI. On a loaded machine the whole run took 16 minutes.
 
 Other targets:
 
