@@ -239,10 +239,10 @@ puts "lane guides: [llength $chains] lanes, $split of them split by buffers, $gu
 # DIRECT LANES
 
 # Clock buffers in the channels at mid-height drop their stacks and run their leaves on the
-# test lanes' tracks, and the router then moved those lanes aside. Every direct lane is drawn
-# here as one FIXED M4 segment between its pins, so the router treats it as an obstacle. The
-# ends sit where the router itself would put them (one wire width inside the west pin, at
-# the edge of the east pin).
+# test lanes' tracks, and the router would move those lanes aside. Every direct lane is drawn
+# here as one FIXED M4 segment between its pins, which the router keeps and routes around.
+# The ends sit where the router itself puts them (one wire width inside the west pin, at the
+# edge of the east pin).
 set drawn 0
 foreach chain $chains {
     lassign $chain low high west east nets

@@ -47,10 +47,10 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/arrivals.tcl $(TOP_TILE_LATENCIES)); \
     $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN) $(TOP_BALANCE_TOLERANCE))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
-    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl); \
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/lane_guides.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/eco.sha,\
-    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/eco.tcl); \
+    $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/lane_guides.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_HOLD_MARGIN))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/final.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/final.tcl)))
@@ -190,6 +190,9 @@ test-lanes-top: $(TOP_BUILD)/5_route.odb
 	$(call top-bad-case,bent_lane,\
 	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_bent_lane.tcl $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl,\
 	    FAIL lanes: .* is bent)
+	$(call top-bad-case,sample_detour,\
+	    CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_eq_sample_detour.tcl $(TOP_OPENROAD) $(TOP_FLOW)/lanes.tcl,\
+	    FAIL lanes: rx_data.100. leaves the span of its port buffer)
 
 # The bad case leaves out the technology LEF, whose vias the DEF names.
 test-gds-top: $(TOP_BUILD)/6_final.gds
