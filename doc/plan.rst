@@ -468,9 +468,10 @@ Port budgets
 ~~~~~~~~~~~~
 
 All budgets are in ps at SS, counted from the mean clock arrival at the registers, with
-30 ps of setup and 8 ps of hold uncertainty and 5 % early and late derates. Every input is
-driven by a BUFx2_ASAP7_75t_R and every output carries 2 fF, the block's figures, and every
-hold budget is 0. An input budget is the latest arrival at the pin. An output budget is the
+30 ps of setup and 8 ps of hold uncertainty and 5 % early and late derates. Every input,
+the clock pin included, is driven by a BUFx6f_ASAP7_75t_SL, the lane buffer that drives each
+lane input from the neighbour's output pin, because sign-off takes one driver for every
+input. Every output carries 2 fF, and every hold budget is 0. An input budget is the latest arrival at the pin. An output budget is the
 latest arrival that the tile may deliver, written as an output delay of ``T - 30 - budget``.
 
 ================================== ========================== =============================
@@ -606,6 +607,13 @@ pin straight across the channel, on M4.
 
 Channels
 ~~~~~~~~
+
+Each lane crosses its channel on its own M4 track, drawn as one fixed wire before detailed
+routing. The power grid's via stacks from M2 to M5 put an M4 pad on every rail under each M5
+strap in the channels, within one track of most lanes, and the router jogged 5,177 lanes of
+route C through M3 around them. Where a stack's pad comes within one M4 pitch of a lane, the
+route stage removes its two upper vias and joins that rail on M3 to the next stack of the same
+strap (6,294 stacks and 453 M3 wires on route D).
 
 The channels are ordinary rows, cut at the tiles, with a tap at both ends of every row. They
 take the cells that belong to no region:

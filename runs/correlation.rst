@@ -75,4 +75,26 @@ with the lag-0 change) missed its own feedthrough budgets by up to 9.8 ps after 
 had +2.2 ps at the same stage. Across sixteen tiles that would cost the ``coef`` broadcast
 about 160 ps, so it was stopped at global routing and the buffer moved instead.
 
-The figures after the fixes are in the record of the run that carries them.
+After the fixes
+---------------
+
+``make correlation`` on route D (tile route 4, commit 65adebe's checks), largest difference
+between view and flat slack at each tile pin, view minus flat:
+
+================= ================= ================= =================
+Class             SS setup / hold   TT setup / hold   FF setup / hold
+================= ================= ================= =================
+hop               37.0 / 41.2       24.2 / 28.4       18.4 / 22.2
+broadcast lane    50.2 / 41.2       33.8 / 28.9       28.5 / 22.7
+network lane      27.6 / 31.7       22.3 / 23.2       21.8 / 17.6
+sample/decision   16.3 / 20.2       10.7 / 14.0       7.8 / 11.1
+scan              31.3 / 30.0       26.0 / 23.2       23.7 / 18.6
+================= ================= ================= =================
+
+The largest difference fell from 214.6 to 50.2 ps, and the long lanes grow far less with the
+number of tiles they cross: the broadcast into tile 15 differs by 50.2 ps, while a single hop, ``grad_west_out[102]`` of tile
+8 into tile 7, is already 37.0 ps apart at SS. That points at something that every tile output or every
+tile input carries once, such as the clock latency to the launching register, which the views
+take from a clock pin driven at a 32 ps transition, or the slew of the output buffers. It has
+not been traced yet, and the check still fails at every corner. Flat timing moved from -125.5
+to -73.9 ps setup and from -33.0 to -3.8 ps hold on the same route.

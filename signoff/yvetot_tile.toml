@@ -20,12 +20,14 @@ sdc = ["constraints/yvetot_tile.sdc"]
 vars = { tile_mode = "shift" }
 
 # The tile's own port budgets are derived in the design plan and written in its SDC; these
-# entries are the floor that every pin budget there must meet.
+# entries are the floor that every pin budget there must meet. The driver is the lane buffer
+# that drives every lane input from the neighbour's output pin; the other inputs take a BUFx2
+# in the block, and the block's sign-off times them with it through the tile's views.
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.1]
 output_ns = [0.0, 0.2]
-driver = "BUFx2_ASAP7_75t_R"
+driver = "BUFx6f_ASAP7_75t_SL"
 load_ff = 2.0
 
 [[inserted]]

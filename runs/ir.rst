@@ -1,0 +1,44 @@
+Static IR drop of the block
+===========================
+
+Route C dropped 2.26 % on VDD and 2.84 % on VSS at SS power, against the 2.0 % that the top
+may take (the tile takes 1.0 % of the specification's 3 %). The worst nodes sit in the middle
+of tiles 11 and 3.
+
+The drop map
+------------
+
+Sign-off's analysis loads each tile with its whole current at one node, at mid-height of an
+M5 supply pin near the tile's centre (``u_tile[11].tile`` at 593.23, 84.24 um). Its current
+file shows where that current goes. Around tile 11 on VDD:
+
+================================================ ==============
+Segment                                          Current (mA)
+================================================ ==============
+M5 to M6 at each of the tile's M5 straps, y = 84.06  2.0 to 2.25
+M6 strap at y = 84.06, towards each M7 crossing  2.1 to 2.4
+M6 to M7 at the three crossings over the tile    4.15 to 4.52
+M7 to M8, M8 to M9 over the tile                 1.5 to 2.6
+================================================ ==============
+
+All of the tile's 27.6 mA (19.9 mW at 0.7 V) leaves through the V5 arrays where its M5 straps
+cross the one M6 strap at mid-height, and through three V6 arrays on that strap. None of it
+uses the other 29 M6 straps that cross the tile. A V5 cut is 11.8 ohm, and a 0.12 um M5 strap
+under a 0.288 um M6 strap takes two cuts, so each array drops about 2.2 mA x 5.9 ohm = 13 mV,
+most of the 15.9 mV seen at tile 11. M7 to M9 add the remaining 3 mV or so.
+
+In the layout the tile's M5 straps meet the top's M6 straps at all 30 crossings over its
+height, and the tile's own analysis counts the drop along those straps down to its cells.
+The block's figure therefore rests on the single load point. We size the grid for it all the
+same, since that is the figure sign-off judges.
+
+Attempt 1: M6 straps of twice the width
+---------------------------------------
+
+Each M6 strap goes from 0.288 um to 0.576 um, on the same 5.4 um pitch, so every M5 crossing
+takes twice the cuts and every M6 to M7 crossing twice the cuts as well. M6 then holds about
+23 % supply metal over the tiles instead of 12 %. The expected drop, written before the run:
+V5 about 6.5 mV, M6 to M9 about 3 mV, so 1.4 % on VDD, and VSS in proportion, about 1.8 %.
+
+The run (a scratch top on the route D flow with only this change) is recorded below once it
+has been signed off for drop.

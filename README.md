@@ -7,7 +7,7 @@ hardened tile, `yvetot_tile`, three symbols each, placed west to east. A top reg
 end of `yvetot_eq` holds the AHB-Lite port, the coefficient banks and the sign-error LMS
 adaptation engine.
 
-![Routed block, sixteen tiles and the top region at the west end](doc/images/yvetot_eq_routed.png)
+![Routed block of route D, sixteen tiles (as their abstracts) and the top region at the west end](doc/images/yvetot_eq_routed.png)
 
 The placed block and tile are in [doc/images/yvetot_eq_placed.png](doc/images/yvetot_eq_placed.png)
 and [doc/images/yvetot_tile_placed.png](doc/images/yvetot_tile_placed.png).
@@ -20,95 +20,83 @@ collisions). The review of the plan and the tests that cover each finding are in
 
 ## Status
 
-The tile `yvetot_tile` is **signed off** (SIGNOFF PASS, tile route 3). The block `yvetot_eq`
-is **not signed off**. Both levels are routed to GDS and have a whole sign-off run on record.
-The RTL is frozen (see below). Figures come from the runs named in the tables: the top's
-route C on the flow of commit a928755, and tile route 3 on commit c153841.
+Neither level is signed off at its newest run. The tile's run of this session and the top's
+route D are routed to GDS and signed off in full, and their open items stand in
+`signoff/pending` with their figures. Figures come from the runs named in the tables: tile
+route 4 (tile flow of commit a45d750; its sign-off on the constraints of the commit that
+carries this README) and top route D (top flow of commit d7df91e).
 
 | Item | State |
 |---|---|
-| Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done, frozen; one change since the freeze, with its reason |
+| Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done, frozen; two changes since the freeze, with their reasons |
 | Testbench, 12 runs, passes under `signoff` | done; `make test-bench-test-mode` shows the test_mode run rejecting a planted fault |
-| Mutants | top: every mutant caught (route C sign-off); tile: every mutant caught |
-| Coverage (signoff) | top 100 % lines, 99.2 % branches; tile 100 % and 100 % |
-| Tile to GDS, whole sign-off run (tile route 3, recorded in runs/signoff.csv) | **SIGNOFF PASS**, 26 checks |
-| Top to GDS, whole sign-off run (route C, recorded in runs/signoff.csv) | 23 checks pass; slack, crossings, equivalence and DRC now pass; open items in signoff/pending |
-| Scan shift simulation on both final netlists | pass: 32 tile segments; 16 top chains of 2,950 to 2,967 flops (route C) |
-| SLVT, utilization, pin pairs (`make check-layout`) on both final databases | pass (route C with the tile of route 2) |
-| Flat timing, view correlation, clock trees (`checks/`) | see the targets table |
-| Lanes straight across the channels (`make check-lanes-top`) | FAIL: 5,177 lane nets jog through M3 (route C) |
-
-Route C was built against the views and GDS of tile route 2 (commit 29b6172). Tile route 3
-keeps the tile's lane wires on M4 and meets the feedthrough budget, but the top has not yet
-been placed again on its views, so the top's `levels` check stays open.
+| Mutants, coverage | pass at both levels (route D, tile route 4); `ahb_port.v` line 77 excluded with its reason |
+| Tile to GDS, whole sign-off run (tile route 4) | see the targets table |
+| Top to GDS, whole sign-off run (route D) | open: setup on the `coef` broadcast, 16 rail shorts at the tiles' south edge, clock slew at 11 pins, IR drop |
+| Scan load, capture and unload simulation on both final netlists | tile route 4 and route D: see the targets table |
+| Port buffers on the sample and decision ports | done; sign-off's electrical check passes (route D) |
+| Lanes straight across the channels (`make check-lanes-top`) | pass (route D); the tile's own lanes fail `make check-lanes-tile` (61 of 146 leave M4) |
+| CI | 16 minutes on a loaded machine |
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decisions per cycle | 48 | 48 | top route C sign-off, bench |
-| Adaptation loop | at most 66 cycles | 37 | top route C sign-off, bench |
-| Tile setup slack, SS, both modes | at least 0 | +0.8 ps (`coef_east_out[78]`) | tile route 3 sign-off |
-| Tile hold slack, FF | at least 0 | +4.7 ps | tile route 3 sign-off |
-| Tile DRC, LVS (metal trace), IR drop, clocks, electrical | pass | pass | tile route 3 sign-off |
-| Top setup slack, SS (tiles by their views) | at least 0 | +2.3 ps (`scan_out[8]`), +4.9 ps inside | top route C sign-off |
-| Top hold slack, FF | at least 0 | +8.1 ps | top route C sign-off |
-| Top IR drop | at most 2 % | 2.26 % VDD, 2.84 % VSS | top route C sign-off |
-| Top port registers' clock skew, SS | within 45.2 ps of the mean | 70.1 ps (`scan_lockup_compute_15`) | top route C sign-off |
-| Top DRC, LVS (metal trace), equivalence, crossings, bench, coverage, gatesim, mutants | pass | pass | top route C sign-off; crossings, bench, coverage, gatesim and mutants run again after the configuration and testbench changes |
-| Flat setup / hold, SS / FF | at least 0 | -125.5 ps / -33.0 ps (inside the tiles) | `make flat-timing`, route C with tile route 2 |
-| Tile view against flat timing | within 10 ps | up to 214.6 ps (broadcast and hop lanes) | `make correlation`, route C with tile route 2 |
-| Block insertion delay / skew, SS | 595 / 100 ps | 628.3 / 129.0 ps (top flops of the engine) | `make clocks`, route C with tile route 2 |
-| Block pin to tile pin (plan) | at most 250 ps, matched within 20 ps | 380.5 ps at SS, spread within 18.6 ps | `make clocks`, route C |
-| Tile utilization | 53 % | 52.6 % routed | tile route 2 (route 3 changes only wires) |
-| Outline | tile 44.928 x 164.16 um, about 5:1 block | die 820.8 x 168.48 um, 4.87:1 | top route C |
-| SLVT share | at most 25 % | tile 1.8 %, top region 9.0 %, block 1.9 % | check-layout, route C |
-| Power, TT | none set | tile 19.3 mW, block 314.9 mW | sign-off, tile route 3 and top route C |
+| Decisions per cycle | 48 | 48 | route D sign-off, bench |
+| Adaptation loop | at most 66 cycles | 37 | route D sign-off, bench |
+| Tile setup slack, SS, both modes | at least 0 | TILE_SETUP | tile route 4 sign-off |
+| Tile hold slack, FF | at least 0 | TILE_HOLD | tile route 4 sign-off |
+| Tile sign-off | SIGNOFF PASS | TILE_VERDICT | tile route 4 sign-off |
+| Top setup slack, SS (tiles by their views) | at least 0 | -48.7 ps, `coef` broadcast into tile 15 | route D sign-off |
+| Top hold slack, FF | at least 0 | +8.3 ps | route D, flow after the ECO |
+| Top routing (shorts, opens) | none | 16 shorts, VSS rail of the south margin rows against the tiles' obstruction | route D sign-off |
+| Top clock slew, TT | at most 60 ps | 65.6 ps at 11 pins | route D sign-off |
+| Top IR drop | at most 2 % | 2.33 % VDD, 2.93 % VSS | route D sign-off |
+| Top IR drop, M6 straps of twice the width | at most 2 % | IR_E | scratch route E, sign-off's `ir` only |
+| Port buffers on every digital port | every port | pass | route D sign-off |
+| Port registers' clock skew | within the limit | pass | route D sign-off |
+| Flat setup / hold, SS / FF | at least 0 | -73.9 ps (`coef` into tile 15) / -3.8 ps | `make flat-timing`, route D with tile route 4 |
+| Tile view against flat timing | within 10 ps | up to 50.2 ps at SS, 37.0 ps on a single hop | `make correlation`, route D |
+| Block insertion delay / skew, SS | 595 / 100 ps | CLOCKS | `make clocks`, route D |
+| Lanes straight on M4 | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route D |
+| Scan load, capture, unload | every chain | SCAN | `make scan-top`, route D |
+| Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | goals, both sign-offs |
+| Power, TT | none set | tile 19.9 mW | tile route 4 sign-off |
 
 ## RTL freeze
 
 The RTL is frozen as of commit 3bcda1b. The outline that the 53 % tile utilization gives is
-44.928 x 164.16 um for the tile, a top region of 24.192 x 164.16 um at the west end, and a
-block die of 820.8 x 168.48 um (138,288 um2), as derived in the plan's tile and block outline
-sections. A later RTL change needs a reason from a report, a review finding or a failing test.
-One change has been made since, with its reason in the plan's freeze section: the compute
-reset now comes from a synchronizer with an asynchronous clear, because sign-off's crossings
-check found the raw `rst_n` in 948 crossings into clock-gate enables and reset muxes.
+44.928 x 164.16 um for the tile and a block die of 820.8 x 168.48 um (138,288 um2), which the
+specification now holds as a goal. Two changes have been made since, each with its reason in
+the plan's freeze section: the compute reset comes from a synchronizer with an asynchronous
+clear, and the lag-0 products' sign bit, always 0, no longer has a flop.
 
-Known weaknesses:
+## Open work and known weaknesses
 
-- The top of route C uses the views and GDS of tile route 2, whose own run missed by 0.37 ps.
-  Tile route 3 closes that, with only 0.8 ps of margin on the coef lanes (26 lanes under
-  2 ps), and the top must be placed again on its views before `levels` can pass.
-- Flat timing of route C (with tile route 2) misses setup by 125.5 ps at SS, on `coef` inputs
-  of tile 15, and hold by 33.0 ps at FF on the SI pins of flops inside tile 0, where sign-off through
-  the tile views passes both. The correlation check puts the tile views up to 214.6 ps away
-  from flat timing on the hop and broadcast lanes (5,493 pins over 10 ps on the SS hop paths
-  alone), so the views, not the layout, are the first suspect. The cause has not been found.
-- The lockup latches that now end the chains drive `scan_out` and take the gated clock leaf of
-  their chain's last flop, up to 70.1 ps after the port registers' mean at SS. They should take
-  the ungated tree. The latches of chains 0 to 6 are on hclk, so `scan_out` crosses from hclk
-  in func mode, which is listed as a crossing of scheme "other", since scan_out is read only
-  while shifting. Ending every chain on its clk flops would remove that entry.
-- The top clock tree misses the plan's 250 ps from the block pin to the tile pins (380.5 ps
-  at SS), and the block's own insertion delay and skew limits (628.3 ps and 129.0 ps at SS
-  against 595 and 100 ps, at the engine's gated accumulator flops). The plan's T-shaped leaf routes are not drawn, so odd tiles see the clock about 11 ps
-  before even ones.
-- The sample and decision ports reach the tile pins with no buffer, which sign-off's
-  electrical check rejects. There are no rows outside the tiles where a buffer could stand.
-- Top IR drop is over 2 %. The check loads each tile's current at the centres of its M5
-  supply pins, which are full-height straps, so a whole tile's current leaves through the M6
-  strap at mid-height. No grid change has been tried.
-- 5,177 lane nets of the top jog through M3 where the plan draws them straight on M4. The tile
-  now keeps its own lanes on M4, with a flow step that no check of ours covers yet.
-- `ahb_port.v` line 77 (staying in PUSH with the command FIFO full) is not covered; no
-  exclusion is set.
-- `make test-correlation` has been seen to fail only on a stand-in top.
-- Three flops of the tile's product clamp (`saturated[7]` of lag 0) are held by a tie cell.
-- CI runs the function checks and the flows side by side, which took 39 minutes on commit
-  c153841, beyond the 20-minute aim.
-- The own timing checks ran on route C with tile route 2, the tile that route C was built on;
-  they have not been run against tile route 3.
+- The `coef` broadcast from the active bank through sixteen tiles in one cycle misses by
+  48.7 ps at SS through the views and by 73.9 ps flat. The views now hold the lanes' wires, so
+  the miss is real, and the lane must change in the RTL (a coefficient bus that the bank
+  changes a cycle ahead of the tiles' load, timed over two cycles with a testbench assertion)
+  after a review of the changed plan. Not started.
+- The tile views are still up to 50.2 ps from flat timing (37.0 ps on a single hop). The lane
+  wire that the view writer left out (13 ps a tile, 214.6 ps over sixteen tiles) is fixed by
+  the lane buffer at the output pin; what remains on single hops is not traced.
+- The tile's sign-off constraints drive every input with the lane buffer (BUFx6f_SL), since
+  sign-off takes one driver for all inputs and a BUFx2 on a lane input reads 35 ps over the
+  lane's budget. Tile route 4 was laid out with a 32 ps clock transition and the BUFx6f on the
+  lanes only; the committed constraints would give a slightly different tile.
+- The tile's `sample_in` and `decision_out` budgets (360 and 380 ps) do not yet leave the
+  block's port buffer its 40 and 30 ps (plan, Port buffers).
+- Route D's south margin rows put their top VSS rail 9 nm inside the tiles' M2 obstruction
+  (16 shorts). Route D's lane drawing opens the power grid's via stacks under 6,000 lanes and
+  joins those rails on M3 in the route stage; their drop was not analysed apart.
+- IR drop: sign-off loads each tile's whole current at one node, which puts about 13 mV of the
+  16.3 mV in the V5 arrays of one M6 strap (IR drop record). The first attempt widens the M6
+  straps.
+- The tile's own lanes leave M4 in 61 of 146 nets despite the guides (`make check-lanes-tile`).
+- The scan simulations judge shift and capture from the netlists' own D pins, one seed, with
+  both clocks from one tester clock.
+- No hand-off views, integration notes or release yet.
 
 ## Using the repository
 
