@@ -22,6 +22,11 @@ top route A (tree 4)       3bcda1b*  GDS, sign-off  -197.3    -1,464     -3.0   
 top route B (views fixed)  ca34b4f   GDS, sign-off  -259.4    -1,912     -4.7    0      0     120,147     top_routing
 top route C (reset, ECO)   a928755   GDS, sign-off  +2.3      0          +8.1    0      0     120,113     top_routing
 tile route 3 (M4 lanes)    c153841   GDS, sign-off  +0.8      0          +4.7    0      0     3,716       routing
+tile exit-buffer trial     19cde69*  clock tree     -9.8      -2,937     +15.6   n/a    n/a   n/a         correlation
+tile route 4 (lane buffer  a45d750*  GDS, sign-off  +2.7      0          +6.3    0      0     3,861       route_d
+at the output pin)
+top route D                d7df91e   GDS, sign-off  -48.7     -466       +8.3    0      0     120,041     route_d
+top route E (M6 x2)        d7df91e*  GDS, IR only   -50.0     -521       +8.4    0      0     n/a         ir
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -32,6 +37,11 @@ earlier run whose count was not recorded. Route B: placement 4, clock tree and r
 final 14. Route C ran every stage at 8 threads, and tile route 3 at 6. The top's sign-off of
 route C and the tile's of route 3 are the runs recorded in runs/signoff.csv.
 
+The tile exit-buffer trial and tile route 4 ran with the tile flow of their commits but the
+constraints described in the route D record. Route D's hold is the flow's figure after the
+ECO. Route E is route D's flow with the M6 straps of twice the width, signed off for IR drop
+and routing only. Tile route 4 and routes D and E ran every stage at 8 threads (E at 6).
+
 The records:
 
 * ``repipeline.rst``: the multiply and sum moved from two stages to three.
@@ -39,3 +49,6 @@ The records:
 * ``placement.rst``: the first placements of the tile and the top.
 * ``routing.rst``: the tile to GDS and sign-off, three times, and the outline derived again.
 * ``top_routing.rst``: the top's clock tree trials, route A to GDS and sign-off, routes B and C.
+* ``correlation.rst``: the tile views against flat timing, the lane wire left out, and the fix.
+* ``route_d.rst``: tile route 4 and top route D.
+* ``ir.rst``: the block's static IR drop, split by layer, and the attempts on it.

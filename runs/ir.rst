@@ -40,5 +40,22 @@ takes twice the cuts and every M6 to M7 crossing twice the cuts as well. M6 then
 23 % supply metal over the tiles instead of 12 %. The expected drop, written before the run:
 V5 about 6.5 mV, M6 to M9 about 3 mV, so 1.4 % on VDD, and VSS in proportion, about 1.8 %.
 
-The run (a scratch top on the route D flow with only this change) is recorded below once it
-has been signed off for drop.
+Route E is a scratch top on route D's flow with only this change, signed off with
+``--only macros,power,ir``. (A first pass with ``--only ir,routing`` gave 0.28 %, but the
+tiles counted 0 W in it, because their power comes from the power check; that figure is
+void.)
+
+============== ========== ========== ==========
+Rail           Route D    Expected   Route E
+============== ========== ========== ==========
+VDD            2.33 %     1.4 %      2.02 % (14.1 mV, tile 11)
+VSS            2.93 %     1.8 %      2.45 % (17.1 mV, tile 3)
+============== ========== ========== ==========
+
+The drop fell by 2.2 and 3.4 mV, a third of what we expected, so the V5 arrays held less of it
+than the cut count above suggested: either they already had more cuts than two, or the
+spreading in M6 and the three V6 arrays on the mid-height strap weighs as much. Route E's
+current file has not been split by layer yet, which is the next step before a second attempt
+(candidates: more M7 straps over each tile's middle, so that its current reaches M8 at more
+than three points, and wider M7 and M8 straps). Route E also carries route D's 16 rail shorts
+and was not signed off otherwise.

@@ -21,11 +21,12 @@ wire across the tile. The layout was not built again for the change of driver.
 Figure                         Tile route 3     Route 4, first   Route 4, final
                                                  sign-off         sign-off
 ============================== ================ ================ ================
-Setup slack at SS              +0.8 ps          +1.6 ps          see README
-Hold slack at FF               +4.7 ps          +6.3 ps          see README
+Setup slack at SS              +0.8 ps          +1.6 ps          +2.7 ps
+Hold slack at FF               +4.7 ps          +6.3 ps          +6.3 ps
 Cell area                      3,716 um2        3,861 um2        same layout
 Power at TT                    19.3 mW          19.9 mW          same layout
-``sdc``                        pass             fail (drivers)   see README
+``sdc``                        pass             fail (drivers)   pass
+Verdict                        SIGNOFF PASS     FAIL (``sdc``)   SIGNOFF PASS
 ============================== ================ ================ ================
 
 The placement repair reached 10.0 ps of setup, the tree 25 ps on all but ``scan_west_out[5]``

@@ -20,9 +20,9 @@ collisions). The review of the plan and the tests that cover each finding are in
 
 ## Status
 
-Neither level is signed off at its newest run. The tile's run of this session and the top's
-route D are routed to GDS and signed off in full, and their open items stand in
-`signoff/pending` with their figures. Figures come from the runs named in the tables: tile
+The tile `yvetot_tile` is **signed off** (SIGNOFF PASS, tile route 4). The block `yvetot_eq`
+is **not signed off**: route D, built on the views and GDS of tile route 4, is routed to GDS
+and signed off in full, and its open items stand in `signoff/pending` with their figures. Figures come from the runs named in the tables: tile
 route 4 (tile flow of commit a45d750; its sign-off on the constraints of the commit that
 carries this README) and top route D (top flow of commit d7df91e).
 
@@ -31,7 +31,7 @@ carries this README) and top route D (top flow of commit d7df91e).
 | Specification, reference model, RTL (both levels, `FFE_TAPS` = 8) | done, frozen; two changes since the freeze, with their reasons |
 | Testbench, 12 runs, passes under `signoff` | done; `make test-bench-test-mode` shows the test_mode run rejecting a planted fault |
 | Mutants, coverage | pass at both levels (route D, tile route 4); `ahb_port.v` line 77 excluded with its reason |
-| Tile to GDS, whole sign-off run (tile route 4) | see the targets table |
+| Tile to GDS, whole sign-off run (tile route 4, recorded in runs/signoff.csv) | **SIGNOFF PASS**, 27 checks |
 | Top to GDS, whole sign-off run (route D) | open: setup on the `coef` broadcast, 16 rail shorts at the tiles' south edge, clock slew at 11 pins, IR drop |
 | Scan load, capture and unload simulation on both final netlists | tile route 4 and route D: see the targets table |
 | Port buffers on the sample and decision ports | done; sign-off's electrical check passes (route D) |
@@ -44,22 +44,22 @@ carries this README) and top route D (top flow of commit d7df91e).
 |---|---|---|---|
 | Decisions per cycle | 48 | 48 | route D sign-off, bench |
 | Adaptation loop | at most 66 cycles | 37 | route D sign-off, bench |
-| Tile setup slack, SS, both modes | at least 0 | TILE_SETUP | tile route 4 sign-off |
-| Tile hold slack, FF | at least 0 | TILE_HOLD | tile route 4 sign-off |
-| Tile sign-off | SIGNOFF PASS | TILE_VERDICT | tile route 4 sign-off |
+| Tile setup slack, SS, both modes | at least 0 | +2.7 ps | tile route 4 sign-off |
+| Tile hold slack, FF | at least 0 | +6.3 ps | tile route 4 sign-off |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | tile route 4 sign-off |
 | Top setup slack, SS (tiles by their views) | at least 0 | -48.7 ps, `coef` broadcast into tile 15 | route D sign-off |
 | Top hold slack, FF | at least 0 | +8.3 ps | route D, flow after the ECO |
 | Top routing (shorts, opens) | none | 16 shorts, VSS rail of the south margin rows against the tiles' obstruction | route D sign-off |
 | Top clock slew, TT | at most 60 ps | 65.6 ps at 11 pins | route D sign-off |
 | Top IR drop | at most 2 % | 2.33 % VDD, 2.93 % VSS | route D sign-off |
-| Top IR drop, M6 straps of twice the width | at most 2 % | IR_E | scratch route E, sign-off's `ir` only |
+| Top IR drop, M6 straps of twice the width | at most 2 % | 2.02 % VDD, 2.45 % VSS | scratch route E, sign-off's `macros,power,ir` |
 | Port buffers on every digital port | every port | pass | route D sign-off |
 | Port registers' clock skew | within the limit | pass | route D sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -73.9 ps (`coef` into tile 15) / -3.8 ps | `make flat-timing`, route D with tile route 4 |
 | Tile view against flat timing | within 10 ps | up to 50.2 ps at SS, 37.0 ps on a single hop | `make correlation`, route D |
 | Block insertion delay / skew, SS | 595 / 100 ps | CLOCKS | `make clocks`, route D |
 | Lanes straight on M4 | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route D |
-| Scan load, capture, unload | every chain | SCAN | `make scan-top`, route D |
+| Scan load, capture, unload | every chain | pass: 16 chains of 2,950 to 2,967 flops, 47,284 flops captured at the one edge | `make scan-top`, route D |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | goals, both sign-offs |
 | Power, TT | none set | tile 19.9 mW | tile route 4 sign-off |
 
@@ -91,8 +91,8 @@ clear, and the lag-0 products' sign bit, always 0, no longer has a flop.
   (16 shorts). Route D's lane drawing opens the power grid's via stacks under 6,000 lanes and
   joins those rails on M3 in the route stage; their drop was not analysed apart.
 - IR drop: sign-off loads each tile's whole current at one node, which puts about 13 mV of the
-  16.3 mV in the V5 arrays of one M6 strap (IR drop record). The first attempt widens the M6
-  straps.
+  16.3 mV in the V5 arrays of one M6 strap (IR drop record). The first attempt, M6 straps of
+  twice the width (route E), brought it to 2.02 % and 2.45 %, a third of the expected gain.
 - The tile's own lanes leave M4 in 61 of 146 nets despite the guides (`make check-lanes-tile`).
 - The scan simulations judge shift and capture from the netlists' own D pins, one seed, with
   both clocks from one tester clock.
