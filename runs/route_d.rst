@@ -77,5 +77,6 @@ Sign-off found three faults that the flow did not see:
   against 60 ps.
 * ``ir``: 2.33 % on VDD and 2.93 % on VSS (see the IR drop record).
 
-Not run on route D: the own clock-tree check finished after this record was written and is in
-the README with its run.
+Sign-off of route D: 23 checks pass, DRC among them, with setup -48.7 ps at SS and hold +5.5 ps
+at FF. ``levels`` read the tile's sign-off report while the tile's run was still open and
+failed; run again once tile route 4 had passed, it passes.

@@ -32,7 +32,7 @@ carries this README) and top route D (top flow of commit d7df91e).
 | Testbench, 12 runs, passes under `signoff` | done; `make test-bench-test-mode` shows the test_mode run rejecting a planted fault |
 | Mutants, coverage | pass at both levels (route D, tile route 4); `ahb_port.v` line 77 excluded with its reason |
 | Tile to GDS, whole sign-off run (tile route 4, recorded in runs/signoff.csv) | **SIGNOFF PASS**, 27 checks |
-| Top to GDS, whole sign-off run (route D) | open: setup on the `coef` broadcast, 16 rail shorts at the tiles' south edge, clock slew at 11 pins, IR drop |
+| Top to GDS, whole sign-off run (route D, recorded in runs/signoff.csv) | 23 checks pass, and `levels` on a second run; open: setup on the `coef` broadcast, 16 rail shorts at the tiles' south edge, clock slew at 11 pins, IR drop |
 | Scan load, capture and unload simulation on both final netlists | tile route 4 and route D: see the targets table |
 | Port buffers on the sample and decision ports | done; sign-off's electrical check passes (route D) |
 | Lanes straight across the channels (`make check-lanes-top`) | pass (route D); the tile's own lanes fail `make check-lanes-tile` (61 of 146 leave M4) |
@@ -48,20 +48,23 @@ carries this README) and top route D (top flow of commit d7df91e).
 | Tile hold slack, FF | at least 0 | +6.3 ps | tile route 4 sign-off |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | tile route 4 sign-off |
 | Top setup slack, SS (tiles by their views) | at least 0 | -48.7 ps, `coef` broadcast into tile 15 | route D sign-off |
-| Top hold slack, FF | at least 0 | +8.3 ps | route D, flow after the ECO |
+| Top hold slack, FF | at least 0 | +5.5 ps | route D sign-off |
 | Top routing (shorts, opens) | none | 16 shorts, VSS rail of the south margin rows against the tiles' obstruction | route D sign-off |
 | Top clock slew, TT | at most 60 ps | 65.6 ps at 11 pins | route D sign-off |
 | Top IR drop | at most 2 % | 2.33 % VDD, 2.93 % VSS | route D sign-off |
 | Top IR drop, M6 straps of twice the width | at most 2 % | 2.02 % VDD, 2.45 % VSS | scratch route E, sign-off's `macros,power,ir` |
 | Port buffers on every digital port | every port | pass | route D sign-off |
 | Port registers' clock skew | within the limit | pass | route D sign-off |
+| Top DRC, LVS (metal trace), equivalence, crossings, bench, coverage, gatesim, mutants, goals | pass | pass | route D sign-off |
+| Levels: top on the views and GDS of a signed-off tile | pass | pass | `signoff --only levels` on route D after tile route 4's sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -73.9 ps (`coef` into tile 15) / -3.8 ps | `make flat-timing`, route D with tile route 4 |
 | Tile view against flat timing | within 10 ps | up to 50.2 ps at SS, 37.0 ps on a single hop | `make correlation`, route D |
 | Block insertion delay / skew, SS | 595 / 100 ps | CLOCKS | `make clocks`, route D |
 | Lanes straight on M4 | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route D |
 | Scan load, capture, unload | every chain | pass: 16 chains of 2,950 to 2,967 flops, 47,284 flops captured at the one edge | `make scan-top`, route D |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | goals, both sign-offs |
-| Power, TT | none set | tile 19.9 mW | tile route 4 sign-off |
+| SLVT share, tile utilization, pin pairs (`make check-layout`) | at most 25 % SLVT | pass: tile 2.2 %, top region 9.8 %, block 2.3 %; tile 54.6 % | route D with tile route 4 |
+| Power, TT | none set | tile 19.9 mW, block 324.2 mW | tile route 4 and route D sign-offs |
 
 ## RTL freeze
 
