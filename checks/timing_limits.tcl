@@ -16,8 +16,9 @@ namespace eval limits {
     variable tile_skew_ps 80.0
     variable block_skew_ps 100.0
 
-    # The balanced top tree of the design plan (Clock plan) reaches every tile clk pin within
-    # 250 ps of the block pin, and the sixteen arrivals match at every corner.
-    variable tile_pin_arrival_ps 250.0
+    # The balanced top tree of the design plan (Clock plan, Insertion budget) reaches every
+    # tile clk pin within 401 ps of the block pin, the block's 595 ps less the routed tile's
+    # 174 ps and 20 ps of spread, and the sixteen arrivals match at every corner.
+    variable tile_pin_arrival_ps 401.0
     variable tile_pin_spread_ps 20.0
 }

@@ -77,6 +77,12 @@ Sign-off found three faults that the flow did not see:
   against 60 ps.
 * ``ir``: 2.33 % on VDD and 2.93 % on VSS (see the IR drop record).
 
+The own clock check (``make clocks``) puts the block's registers at 492.7 to 568.7 ps from its
+clock pin at SS in func mode, 76.0 ps of skew, against 499.3 to 628.3 ps and 129.0 ps on route
+C. The tile pins arrive 369.7 ps after the block pin at SS (305.5 at TT, 267.7 at FF), within
+the 401 ps that the plan now derives from the routed tile's 174 ps, and within 15.4 ps of each
+other.
+
 Sign-off of route D: 23 checks pass, DRC among them, with setup -48.7 ps at SS and hold +5.5 ps
 at FF. ``levels`` read the tile's sign-off report while the tile's run was still open and
 failed; run again once tile route 4 had passed, it passes.

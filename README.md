@@ -59,7 +59,8 @@ carries this README) and top route D (top flow of commit d7df91e).
 | Levels: top on the views and GDS of a signed-off tile | pass | pass | `signoff --only levels` on route D after tile route 4's sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -73.9 ps (`coef` into tile 15) / -3.8 ps | `make flat-timing`, route D with tile route 4 |
 | Tile view against flat timing | within 10 ps | up to 50.2 ps at SS, 37.0 ps on a single hop | `make correlation`, route D |
-| Block insertion delay / skew, SS | 595 / 100 ps | CLOCKS | `make clocks`, route D |
+| Block insertion delay / skew, SS | 595 / 100 ps | 568.7 / 76.0 ps (func) | `make clocks` session block func SS, route D; the other sessions below |
+| Block pin to tile pin (plan) | at most 401 ps, matched within 20 ps | 369.7 ps at SS, 305.5 at TT, 267.7 at FF, spread 15.4 ps | `make clocks` sessions, route D |
 | Lanes straight on M4 | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route D |
 | Scan load, capture, unload | every chain | pass: 16 chains of 2,950 to 2,967 flops, 47,284 flops captured at the one edge | `make scan-top`, route D |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | goals, both sign-offs |
@@ -118,7 +119,8 @@ line `N passed, N failed`:
   it, `signoff run --early` on it, and `signoff run --early` on the top's synthesized netlist
   with tile views taken from that placement.
 
-The top is not placed in CI. On a loaded machine the whole run took 16 minutes.
+The top is not placed in CI. On a clean clone of commit 5c02628 the whole run took 17.5 minutes,
+with other runs on the machine.
 
 Other targets:
 
@@ -130,13 +132,15 @@ Other targets:
 | `make cts-tile`, `make route-tile`, `make final-tile` | tile clock tree, routing, fill, GDS |
 | `make signoff-tile` | the tile to GDS, then `signoff run` on it |
 | `make cts-top`, `make route-top`, `make eco-top`, `make final-top` | top clock tree, routing, the post-route repair, fill, final views and the merged GDS |
-| `make check-lanes-top`, `make check-clock-top`, `make picture-route-top` | straight lanes, tile clock arrivals on the extracted top, layout picture |
+| `make check-lanes-top`, `make test-lanes-top`, `make check-clock-top`, `make picture-route-top` | straight lanes and stubs and their bad cases, tile clock arrivals on the extracted top, layout picture |
+| `make test-check-top` | the top floorplan check on a moved and on a missing port buffer |
+| `make check-lanes-tile`, `make test-lanes-tile` | the tile's lanes on M4 (`TILE_LANES_DB` names the routed tile) and its bad case |
 | `make signoff-top` | the top to GDS, then `signoff run` on it |
 | `make flat-timing`, `make correlation`, `make clocks` | flat timing, tile views against flat timing, clock trees (`checks/timing.md`) |
 | `make signoff` | both levels, the sign-off command on each and the project's own scripts |
-| `make scan-tile`, `make scan-top`, `make test-scan` | scan shift simulation and its bad cases |
+| `make scan-tile`, `make scan-top`, `make test-scan` | scan load, capture and unload simulation and its bad cases |
 | `make check-layout`, `make test-check-layout` | SLVT share, tile utilization, pin pairs |
-| `make function` | `signoff run --only lock,design,bench,mutants` on the top |
+| `make function` | `signoff run --only lock,design,bench,mutants,coverage` on the top |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
 | `make bench-test-mode`, `make test-bench-test-mode` | the bench's test_mode run on the RTL, and on a planted fault |
 
