@@ -59,8 +59,8 @@ carries this README) and top route D (top flow of commit d7df91e).
 | Levels: top on the views and GDS of a signed-off tile | pass | pass | `signoff --only levels` on route D after tile route 4's sign-off |
 | Flat setup / hold, SS / FF | at least 0 | -73.9 ps (`coef` into tile 15) / -3.8 ps | `make flat-timing`, route D with tile route 4 |
 | Tile view against flat timing | within 10 ps | up to 50.2 ps at SS, 37.0 ps on a single hop | `make correlation`, route D |
-| Block insertion delay / skew, SS | 595 / 100 ps | 568.7 / 76.0 ps (func) | `make clocks` session block func SS, route D; the other sessions below |
-| Block pin to tile pin (plan) | at most 401 ps, matched within 20 ps | 369.7 ps at SS, 305.5 at TT, 267.7 at FF, spread 15.4 ps | `make clocks` sessions, route D |
+| Block insertion delay / skew, SS | 595 / 100 ps | 568.7 / 76.0 ps at SS, 456.0 / 63.8 at TT, 390.9 / 56.7 at FF, both modes | `make clocks` sessions, route D |
+| Block pin to tile pin (plan) | at most 401 ps, matched within 20 ps | 369.7 ps at SS, 305.5 at TT, 267.7 at FF, spread 15.4 ps | `make clocks` sessions, route D; the whole check ran with the former 250 ps budget and failed on it, and has not run again with 401 ps |
 | Lanes straight on M4 | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route D |
 | Scan load, capture, unload | every chain | pass: 16 chains of 2,950 to 2,967 flops, 47,284 flops captured at the one edge | `make scan-top`, route D |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | goals, both sign-offs |
