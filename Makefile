@@ -313,8 +313,8 @@ signoff-top: final-top
 
 # The tile is signed off while the top is built on its views, and the top's sign-off runs
 # beside the own checks. Each step's log is in build/signoff-steps/.
-SIGNOFF_BESIDE_TOP := signoff-tile final-top scan-tile xcheck
-SIGNOFF_AFTER_TOP := signoff-top scan-top flat-timing correlation clocks check-layout handoff
+SIGNOFF_BESIDE_TOP := signoff-tile final-top scan-tile check-lanes-tile xcheck
+SIGNOFF_AFTER_TOP := signoff-top scan-top flat-timing correlation clocks check-layout check-lanes-top handoff
 
 signoff:
 	$(MAKE) --no-print-directory final-tile

@@ -270,7 +270,7 @@ report_clock_skew -include_internal_latency -digits 1
 write_db $build/4_cts_debug.odb
 report_corners "clock tree"
 repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_HOLD_MARGIN) -repair_tns 100
-detailed_placement
+legalize
 optimize_mirroring
 estimate_parasitics -placement
 

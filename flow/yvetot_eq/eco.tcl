@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+legalize
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }

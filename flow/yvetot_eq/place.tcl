@@ -129,10 +129,10 @@ buffer_ports -inputs -outputs
 # REPAIR
 estimate_parasitics -placement
 repair_design
-detailed_placement
+legalize
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-detailed_placement
+legalize
 optimize_mirroring
 estimate_parasitics -placement
 

@@ -20,12 +20,19 @@ report_corners "global route"
 # REPAIR AT GLOBAL ROUTE
 repair_design
 global_route -start_incremental
-detailed_placement
+legalize
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0 -hold_margin $::env(TOP_HOLD_MARGIN) -repair_tns 100
+# Hold buffers go in first. Legalizing them moved cells up to 24 um in the top region, which
+# cost setup 21 ps after setup had been repaired, so setup is repaired on the legal placement.
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 global_route -start_incremental
-detailed_placement
+legalize
+global_route -end_incremental -congestion_report_file $build/5_1_congestion_hold.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(TOP_ROUTE_SETUP_MARGIN) -repair_tns 100
+global_route -start_incremental
+legalize
 global_route -end_incremental -congestion_report_file $build/5_1_congestion_timing.rpt
 estimate_parasitics -global_routing
 set violations [check_placement -verbose]

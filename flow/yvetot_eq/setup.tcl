@@ -60,3 +60,34 @@ proc tiles_in_order {} {
     }
     return [lsort -integer -index 0 $tiles]
 }
+
+# TOP REGION MEMBERS
+# Cells that repair or the clock tree add join no group, and the legalizer keeps such cells out
+# of the top region: route G's hold and setup buffers landed up to 24 um away in channel 0, past
+# the paths they were meant to mend. Each one placed inside the region joins it before legalizing.
+proc join_top_region {} {
+    set block [ord::get_db_block]
+    set region [$block findRegion top_region]
+    set group [$block findGroup top_logic]
+    if {$region eq "NULL" || $group eq "NULL"} {
+        error "the database has no top_region with its top_logic group"
+    }
+    set box [lindex [$region getBoundaries] 0]
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || ![$inst isPlaced] || [$inst isFixed]} continue
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        $group addInst $inst
+        incr joined
+    }
+    puts "top region: $joined added cells join it"
+}
+
+proc legalize {} {
+    join_top_region
+    detailed_placement
+}
