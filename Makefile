@@ -15,8 +15,8 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 define content-stamp
 $(1): FORCE
 	@mkdir -p $$(@D)
-	@{ $(2); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$$(notdir $$@): inputs changed"; fi
+	@new=$$@.$$$$$$$$; { $(2); } > $$$$new || { rm -f $$$$new; exit 1; }; \
+	    if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$$(notdir $$@): inputs changed"; fi
 endef
 
 hash-files = sha256sum $(1)
