@@ -148,3 +148,55 @@ within 4.5 ps at every corner. The lanes, the network lanes' hold, the tile 15 l
 the check's flat side (the worst path through each pin instead of its loads' slack) and the
 ``scan_in`` buffer are the next changes, and the top must then be placed again on the new
 views. ``make correlation`` therefore still fails at every corner.
+
+View tables trial
+-----------------
+
+The next attempt is commit a19186a on the branch ``views-tables``, which is not on main. It
+changes the view writer and the check, and was run on route F's database with tile route 5:
+
+* Each view is written at 4 clock by 5 input transitions. Each check becomes a table over the
+  clock and data transitions at the pin, and each clock-to-output arc a table over the clock
+  transition and the load. This also covers tile 10's clock pin, which sees 77.8 ps at SS
+  against the 32 ps that the scalar view assumed.
+* Each check is moved by what the top's derates make of the worst path behind it, with the
+  derates read from the func SDC.
+* Feedthrough inputs are characterized at the transition of the mirrored output, as the view
+  gives it for the input's capacitance, repeated until it settles.
+* An early view holds the earliest clock-to-output, and the check reads it for hold.
+* Both sides of the check time without clock reconvergence pessimism removal, so that the
+  slack at a pin is that of the worst path through it; the flat session proves this on a
+  sample of pins. Tile 15's self-loops are timed path by path with removal on, and their
+  credit, which flat gives and a view cannot, is reported apart, with tile 7 as a control.
+
+Largest difference, view - flat, in ps (setup / hold):
+
+================= ============= ============= ============= =============
+Class             SS before     SS trial      TT trial      FF trial
+================= ============= ============= ============= =============
+hop               44.3 / 41.8   32.8 / 35.0   -26.7 / 30.6  -19.3 / 21.6
+hop, no wrap path n/a           9.1 / 12.3    8.4 / 9.8     6.6 / 7.5
+broadcast lane    49.3 / 27.8   33.9 / 37.0   -26.7 / 30.9  -19.3 / 23.7
+network lane      31.9 / 35.5   -11.1 / 16.0  -10.5 / 13.6  10.2 / 10.8
+sample, decision  17.3 / 24.0   2.5 / 2.5     2.0 / 2.0     1.7 / 1.6
+scan              32.8 / 34.4   2.6 / 3.5     2.5 / 3.1     2.0 / 2.7
+================= ============= ============= ============= =============
+
+Samples, decisions and scan come within the limit at every corner, and the hop at TT and FF
+once the paths that run back through the ``wrap`` lane are set aside. The lanes stay over it:
+a view cuts each crossing wire at the port and lumps the next tile's input wire as that pin's
+capacitance, so each feedthrough stage is off by 1 to 2 ps, later on the ``wrap`` lane (2.3 ps
+a tile at SS) and earlier on the ``coef`` lane (1.1 ps), with a sign set by where the lane
+buffer sits, and sixteen tiles add that up to 30 to 37 ps. Tile 0's ``coef`` inputs add 17 ps at
+SS, because the top drives them at 134 ps of transition, which a table over the load alone
+cannot carry. Feedthrough arcs as tables over the input transition would break the bad case,
+which edits single-line tables of ``coef_east_out[37]``. Tile 15's scan loop gets 29.4 ps of
+credit at SS flat that the view leaves out, which makes the view pessimistic there.
+``make test-correlation`` still rejected its bad case with the trial's views.
+
+Two weaknesses came out of it. Sign-off and the top flow read only the late view, so their hold
+at the top uses the late clock-to-output and reads up to 19.1 ps better at SS than an early
+view would (``hist_east_out[17]``); the block's real hold is judged by ``make flat-timing``.
+And the view writer takes about 10 minutes a corner instead of one, which CI's early top would
+pay. The trial was not taken onto main for these reasons and because the top would have to be
+placed again on its views; ``make correlation`` on main still fails.

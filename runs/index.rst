@@ -33,6 +33,9 @@ top route F (two-cycle     2576f2d   GDS, sign-off  +6.0      0          +9.3   
 coef lane, grid pair)
 top route G (split         4c40fc9   GDS, flow      -8.9      -114       +9.6    0      0     n/a         route_f
 straps)
+view tables trial          a19186a*  views, checks  n/a       n/a        n/a     n/a    n/a   n/a         correlation
+top route H (region        a2d6f7f   GDS, flow      +25.5     0          +9.4    0      0     120,190     route_h
+members, hold first)
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -49,6 +52,9 @@ ECO. Route E is route D's flow with the M6 straps of twice the width, signed off
 and routing only. Tile route 4 and routes D and E ran every stage at 8 threads (E at 6), and
 so did tile route 5 and routes F and G, whose area is the flow's design area, tiles included.
 Route G's slack is the flow's own after its ECO; it was not signed off.
+Route H ran every stage from the floorplan at 8 threads in the main build; its slack is the
+flow's own after its ECO. The view tables trial is on the branch ``views-tables``, not on
+main: it wrote tile views and ran the correlation on route F's database (see its record).
 
 The records:
 
@@ -62,3 +68,5 @@ The records:
 * ``ir.rst``: the block's static IR drop, split by layer, and the attempts on it.
 * ``route_f.rst``: tile route 5 and top route F, the first top with the two-cycle ``coef``
   lane.
+* ``route_h.rst``: route G's setup miss traced to the legalizer, top route H, and the release
+  run.
