@@ -60,9 +60,9 @@ or run that covers it.
      - serious
      - Both prefix directions run and each tile keeps its own carry loop. ``coef``, ``ctrl``
        and ``wrap`` use one LVT buffer per tile, held to 30 ps pin to pin.
-     - route F with tile route 5 (run record *Tile route 5 and top route F*): sign-off's setup
-       at SS +6.0 ps and flat setup +2.7 ps, with ``coef`` over two cycles (case 18). On route
-       D the one-cycle ``coef`` lane had missed by 48.7 ps through the views and 73.9 ps flat
+     - release 1.0 (run record *Top route H and the release run*): sign-off's setup at SS
+       +25.5 ps and flat setup +3.9 ps, with ``coef`` over two cycles (case 18). On route D
+       the one-cycle ``coef`` lane had missed by 48.7 ps through the views and 73.9 ps flat
    * - 7
      - A host swap written over AHB-Lite takes effect in cycle N or N+1 depending on the
        ``hclk`` phase, so the model cannot predict the decisions.
@@ -74,11 +74,11 @@ or run that covers it.
        wire delay does not, so tile 15 arrives 50 to 70 ps late.
      - serious
      - Trunk to the middle of the block, then a balanced binary tree of equal branches.
-     - open: ``make clocks`` on route F (run record *Tile route 5 and top route F*) gives the
-       block's insertion delay and skew as 532.8 ps and 78.7 ps at SS against 595 ps and
-       100 ps, and the tile pins 314.3 to 335.0 ps from the block pin, against the plan's
-       401 ps. Their spread is 20.8 ps against the plan's 20 ps, because tile 10's leaf wire
-       detours around the grid's mid-height straps (15.4 ps on route D)
+     - ``make clocks`` on release 1.0 (run record *Top route H and the release run*) gives
+       the block's insertion delay and skew as 514.5 ps and 61.9 ps at SS against 595 ps and
+       100 ps, and the tile pins 312.9 to 331.5 ps from the block pin, against the plan's
+       401 ps, spread 18.6 ps against the plan's 20 ps. Tile 10's pin is the latest by about
+       18 ps, as on routes D and F
    * - 9
      - 27,000 cells at 0.10 um2 fill a 37 um tile to 53% before taps, tree and repair.
      - serious
@@ -89,10 +89,10 @@ or run that covers it.
        about 0.2%, so an even split starves the top.
      - minor
      - Top 2.0%, tile 1.0%, the top analysed with bump-site feed points.
-     - sign-off of route F gives 1.35 % on VDD and 1.26 % on VSS against 2.0 %, and of tile
-       route 5 0.34 % and 0.38 % against 1.0 % (run record *Static IR drop of the block*).
-       Route F's mid-height straps break M6's width rule, and the split straps that replace
-       them are estimated at 1.47 % and 1.48 % and not yet routed
+     - sign-off of release 1.0 gives 1.43 % on both rails against 2.0 %, and of its tile
+       0.34 % and 0.38 % against 1.0 % (run records *Static IR drop of the block* and *Top
+       route H and the release run*), with two M6 straps of 0.544 um a rail at the tiles'
+       mid-height
    * - 11
      - A clock-gate test enable from ``test_mode`` passes the clock in capture, so a stuck
        enable is never seen.

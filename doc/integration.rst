@@ -86,16 +86,16 @@ the registers, with its skew over all registers of the block (tiles included), i
    ======== ====================== ====================== ======================
    Clock    SS (ps)                TT (ps)                FF (ps)
    ======== ====================== ====================== ======================
-   ``clk``  532.8, skew 78.7       421.3, skew 63.7       356.6, skew 55.1
-   ``hclk`` 98.2, skew 10.8        74.5, skew 10.9        62.0, skew 11.4
+   ``clk``  514.5, skew 61.9       406.4, skew 50.1       346.2, skew 45.8
+   ``hclk`` 90.8, skew 8.6         67.0, skew 8.0         54.1, skew 7.7
    ======== ====================== ====================== ======================
 
 The first figure is the latest register's arrival and the skew the spread between the
 earliest and the latest, over all 47,676 ``clk`` registers of the block, tiles included, and
-the 252 ``hclk`` registers (``make clocks`` on route F). Both modes give the same figures. The
-port budgets count from the mean arrival at the block's registers, which sign-off puts at
-522.3 ps for ``clk`` and 116.2 ps for ``hclk`` at SS (411.6 and 84.2 ps at TT, 347.5 and
-67.0 ps at FF). The specification bounds the insertion delay at 595 ps from the block's pin
+the 252 ``hclk`` registers (``make clocks`` in the release run). Both modes give the same
+figures. The port budgets count from the mean arrival at the port registers, which sign-off
+reads as 512.2 ps for ``clk`` and 103.5 ps for ``hclk`` at SS (403.2 and 74.8 ps at TT, 339.9
+and 59.4 ps at FF). The specification bounds the insertion delay at 595 ps from the block's pin
 and the skew at 100 ps.
 
 Power
@@ -114,16 +114,15 @@ to budget.
 ============================== ====================== =========================================
 Figure                         Value                  Run
 ============================== ====================== =========================================
-Power at the workload, TT      311.1 mW               sign-off of route F, the bench's
+Power at the workload, TT      310.9 mW               release sign-off, the bench's
                                                       sustained workload, every pin annotated
-Power of one tile, TT          19.06 mW               sign-off of tile route 5
-Static drop, top, VDD / VSS    1.35 % / 1.26 %        sign-off of route F, at that power
-Static drop, tile, VDD / VSS   0.34 % / 0.38 %        sign-off of tile route 5
+Power of one tile, TT          19.06 mW               release sign-off of the tile
+Static drop, top, VDD / VSS    1.43 % / 1.43 %        release sign-off, at that power
+Static drop, tile, VDD / VSS   0.34 % / 0.38 %        release sign-off of the tile
 ============================== ====================== =========================================
 
-Route F's grid has one M6 strap of 1.05 um a rail at the tiles' mid-height, which breaks
-M6's width rule. The committed grid has two straps of 0.544 um a rail there instead, for which
-the flow's estimate gives 1.47 % and 1.48 %.
+The grid has two M6 straps of 0.544 um a rail at the tiles' mid-height, where sign-off loads
+each tile's current; the flow's estimate for them was 1.47 % and 1.48 %.
 
 Resets
 ------
@@ -153,7 +152,7 @@ stages of the compute reset synchronizer. The block has 16 chains, from ``scan_i
 second segment, and then passes through a stripe of the top's registers, first those on
 ``clk`` and then those on ``hclk``. A lockup latch ends every segment and every clock group,
 so a chain changes clock only through a latch. On route D the chains held 2,950 to 2,967
-flip-flops each, and on route F 2,956 to 2,973.
+flip-flops each, and in release 1.0 2,956 to 2,973.
 
 A tester uses the block as follows:
 
@@ -188,7 +187,7 @@ Constraints                  SDC of the block for ``func`` and ``shift``
 Timing models                Liberty of the tile and of the block at SS, TT and FF
 ============================ ====================================================================
 
-On route F and tile route 5 every view was written and read back (``make handoff``, 196 s).
+In the release run every view was written and read back (``make handoff``, 222 s).
 The block's LEF obstructs every layer over the whole outline, M9 included, so its M9 supply
 pins lie inside the obstruction and the chip's grid meets them by overlap, as described
 above. The block's models carry no driving cell, load, uncertainty or derate, so the chip's
@@ -203,27 +202,27 @@ block at every tile pin (``make correlation``): the setup and hold slack at the 
 tiles as their models, against the slack of the pin's loads with the tiles' routed netlists
 and SPEF linked flat. The table gives, for each corner and pin class, the pins compared, the
 largest difference in ps (model minus flat) and the tile and pin where it occurs. The run is
-route F on tile route 5 (commit f050b2b). The specification asks for 10 ps, and the models
-miss it in every class.
+the release run of commit a2d6f7f. The specification asks for 10 ps, and the models miss it
+in every class.
 
 ================== ====== ====== ============================ ====== ============================
 Corner and class   Pins   Setup  Worst setup pin              Hold   Worst hold pin
 ================== ====== ====== ============================ ====== ============================
-SS hop             5901   44.3   10: ``grad_west_out[96]``    41.8   9: ``hist_east_out[8]``
-SS broadcast lane  4537   49.3   5: ``coef_east_out[30]``     27.8   15: ``wrap_east_in[39]``
-SS network lane    5184   31.9   9: ``suffix_east_in[6]``     35.5   9: ``prefix_east_out[10]``
-SS sample/decision 384    17.3   9: ``sample_in[5]``          24.0   10: ``sample_in[1]``
-SS scan            1024   32.8   0: ``scan_west_in[0]``       34.4   9: ``scan_east_out[14]``
-TT hop             5901   30.2   9: ``grad_east_in[96]``      31.0   10: ``grad_east_in[136]``
-TT broadcast lane  4537   32.2   9: ``coef_east_out[74]``     28.3   2: ``wrap_east_in[39]``
-TT network lane    5184   25.1   9: ``suffix_east_in[6]``     26.3   8: ``prefix_east_out[2]``
-TT sample/decision 384    11.1   9: ``sample_in[5]``          19.0   10: ``sample_in[9]``
-TT scan            1024   27.8   0: ``scan_west_in[1]``       26.4   9: ``scan_east_out[14]``
-FF hop             5901   22.1   9: ``grad_east_in[104]``     26.2   10: ``grad_east_in[125]``
-FF broadcast lane  4537   27.5   0: ``coef_east_out[74]``     21.3   15: ``wrap_east_in[39]``
-FF network lane    5184   22.2   8: ``suffix_east_in[16]``    19.8   10: ``suffix_east_in[0]``
-FF sample/decision 384    8.5    11: ``sample_in[5]``         14.8   10: ``sample_in[9]``
-FF scan            1024   25.7   0: ``scan_west_in[1]``       21.0   10: ``scan_east_in[15]``
+SS hop             5901   43.3   10: ``grad_west_out[96]``    40.8   9: ``hist_east_out[8]``
+SS broadcast lane  4537   48.8   11: ``coef_east_out[30]``    27.8   0: ``wrap_west_out[39]``
+SS network lane    5184   30.9   9: ``suffix_east_in[6]``     34.7   9: ``prefix_east_out[10]``
+SS sample/decision 384    17.3   3: ``sample_in[5]``          23.0   10: ``sample_in[1]``
+SS scan            1024   30.3   0: ``scan_west_in[0]``       33.4   9: ``scan_east_out[14]``
+TT hop             5901   29.5   9: ``grad_east_in[96]``      30.2   10: ``grad_east_in[136]``
+TT broadcast lane  4537   31.9   14: ``coef_west_in[74]``     28.3   2: ``wrap_east_in[39]``
+TT network lane    5184   24.4   9: ``suffix_east_in[6]``     25.7   8: ``prefix_east_out[2]``
+TT sample/decision 384    11.1   3: ``sample_in[5]``          18.3   10: ``sample_in[9]``
+TT scan            1024   22.0   0: ``scan_west_in[0]``       25.7   9: ``scan_east_out[14]``
+FF hop             5901   21.6   9: ``grad_east_in[104]``     25.7   10: ``grad_east_in[125]``
+FF broadcast lane  4537   27.3   0: ``coef_east_out[74]``     21.3   15: ``wrap_east_in[39]``
+FF network lane    5184   21.8   8: ``suffix_east_in[16]``    19.3   8: ``prefix_east_out[2]``
+FF sample/decision 384    8.4    11: ``sample_in[5]``         14.2   10: ``sample_in[9]``
+FF scan            1024   21.7   0: ``scan_west_in[0]``       20.5   10: ``scan_east_in[15]``
 ================== ====== ====== ============================ ====== ============================
 
 The comparison covers the ``func`` mode only, and pins that no path reaches in either
@@ -234,12 +233,13 @@ pin by up to 44 ps, so single figures can be off in either direction. The causes
 differences and the fixes that are still open are in the view correlation record. Until the
 models meet the 10 ps, chip-level timing through them needs that much more margin, and the
 block's own sign-off is backed by the flat timing check (``make flat-timing``), which passes
-on route F.
+in the release run with 3.9 ps of setup and 8.6 ps of hold margin. The tile views give hold
+from their late clock-to-output only, which is later than the earliest, so hold at the chip
+level through them should be judged with that in mind.
 
 Open items
 ----------
 
-The block is not yet signed off. On route F, sign-off fails only its DRC, on the M6 straps
-above, and the project's own checks fail on the tile models' correlation (up to 49.3 ps
-against 10 ps), on the match of the tile clock pins (20.8 ps against the plan's 20 ps) and on
-77 tile lanes that leave M4 inside the tile. The README keeps the list with its figures.
+Release 1.0 passes the sign-off command at both levels. The project's own checks fail on the
+tile models' correlation (up to 48.8 ps against 10 ps), and on 77 tile lanes that
+leave M4 inside the tile. The README keeps the list with its figures.

@@ -675,6 +675,11 @@ may fill it too. The width comes from the synthesized area at 60% utilization, w
 24.192 um as the least value. Synthesis gives 9,550 cells and 1,554 flops, 1,315 um2 with scan
 flops, so the planned width holds with room to spare: placed, the region is a third full.
 
+Cells that repair and the clock tree add in the region join its group before each
+legalization. Left out, they are non-members, which the legalizer keeps out of the region:
+on route G it moved them up to 24 um east into channel 0, and setup missed by 8.9 ps (run
+record *Top route H and the release run*).
+
 The placer is left to arrange the region from its connections. The AHB-Lite port and the write
 side of the FIFOs settle by the west pins, and the banks and the engine against tile 0, at the
 heights of the ``coef`` and ``grad`` pins.
@@ -790,7 +795,8 @@ Before the run we estimated the drop with OpenROAD's grid analysis on the placed
 resistances. On the old grid the estimate gave
 2.32 % on VDD and 2.92 % on VSS, within 0.01 % of route D's sign-off figures. With route F's
 1.05 um pair it gave 1.39 % and 1.30 %, and sign-off of route F measured 1.35 % and 1.26 %.
-With two straps of 0.544 um a rail it gives 1.47 % and 1.48 %.
+With two straps of 0.544 um a rail it gives 1.47 % and 1.48 %, and sign-off of release 1.0
+measured 1.43 % on both rails, with the tiles at the 19.06 mW of their own run.
 
 Bump-site feed points
 ~~~~~~~~~~~~~~~~~~~~~

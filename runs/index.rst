@@ -36,6 +36,8 @@ straps)
 view tables trial          a19186a*  views, checks  n/a       n/a        n/a     n/a    n/a   n/a         correlation
 top route H (region        a2d6f7f   GDS, flow      +25.5     0          +9.4    0      0     120,190     route_h
 members, hold first)
+release 1.0 (clean         a2d6f7f   GDS, sign-off  +25.5     0          +9.4    0      0     120,190     route_h
+checkout, both levels)
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -44,7 +46,7 @@ area is the flow's design area, tiles included, and its slack is sign-off's with
 those views. Thread counts: clock tree 6, routing and final 12; the placement came from an
 earlier run whose count was not recorded. Route B: placement 4, clock tree and routing 10,
 final 14. Route C ran every stage at 8 threads, and tile route 3 at 6. The top's sign-off of
-route C and the tile's of route 3 are the runs recorded in runs/signoff.csv.
+route C and the tile's of route 3 were the runs recorded in runs/signoff.csv then.
 
 The tile exit-buffer trial and tile route 4 ran with the tile flow of their commits but the
 constraints described in the route D record. Route D's hold is the flow's figure after the
@@ -53,8 +55,11 @@ and routing only. Tile route 4 and routes D and E ran every stage at 8 threads (
 so did tile route 5 and routes F and G, whose area is the flow's design area, tiles included.
 Route G's slack is the flow's own after its ECO; it was not signed off.
 Route H ran every stage from the floorplan at 8 threads in the main build; its slack is the
-flow's own after its ECO. The view tables trial is on the branch ``views-tables``, not on
-main: it wrote tile views and ran the correlation on route F's database (see its record).
+flow's own after its ECO. The release run built both levels from a clean checkout at 8
+threads and reproduced tile route 5 and route H exactly; its slack is sign-off's, and its
+sign-offs are the runs now recorded in runs/signoff.csv. The view tables trial is on the
+branch ``views-tables``, not on main: it wrote tile views and ran the correlation on route
+F's database (see its record).
 
 The records:
 

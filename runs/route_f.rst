@@ -154,4 +154,6 @@ misses by 8.9 ps (TNS -114 ps) in the top region, on the response FIFO's write d
 (``response_fifo.storage[1][23]``) and an accumulator gate's enable. The straps cross the top
 region at mid-height, where those paths run, and they take 2.5 um of M6 there where route F's
 took 2.2. The paths have not been read further. Route F stays the best routed database.
+The record of route H traces the miss to the legalizer, which kept repair buffers out of the
+top region, and not to the straps.
 

@@ -64,3 +64,57 @@ DRC after detailed routing               0              0
 Tile 10's clock pin is again about 20 ps later than the others at global route (387.2 ps
 against 363.3 to 369.8 ps), as on route F, although route G had it matched. Its leaf wire was
 not traced in this run.
+
+Route H's sign-off in the main build (``signoff run``, 6 threads) passed 29 checks and failed
+``record`` only, because its setup slack (+25.5 ps) and wire length (111,680 um) had moved
+from route F's recorded figures by more than 2 %.
+
+The release run
+---------------
+
+Release 1.0 is commit a2d6f7f. A clean clone of it, with ``build/`` linked to an empty cache
+folder, ran ``make signoff SIGNOFF_FLAGS=--record`` from 16:55 to 19:58 (3 h 3 min), beside
+the main build's runs. The tile came out identical to tile route 5 in every recorded figure,
+and the top identical to route H: the netlist and DEF have the same SHA-256, and the SPEF
+differs in its date line only. The steps and their verdicts:
+
+================================ =========================================================
+Step                             Result
+================================ =========================================================
+tile sign-off (``--record``)     SIGNOFF PASS, 27 checks; setup +2.6 ps, hold +6.2 ps,
+                                 19.06 mW, IR 0.34 % and 0.38 %
+top sign-off (``--record``)      SIGNOFF PASS, 29 checks; setup +25.5 ps at SS, hold
+                                 +9.4 ps at FF, clock slew 25.7 ps at TT, IR 1.43 % on
+                                 both rails, 310.9 mW at the workload, DRC clean in the
+                                 283 sampled windows
+``make flat-timing``             PASS, setup +3.9 ps (func SS), hold +8.6 ps (func FF)
+``make correlation``             FAIL, up to 48.8 ps (SS broadcast lane), 43.3 ps on a hop
+``make clocks``                  PASS, block 514.5 / 61.9 ps at SS, tile 163.1 / 26.5 ps,
+                                 tile pins spread 18.6 ps
+``make check-layout``            PASS, SLVT 2.1 % tile, 7.6 % top region, 2.3 % block
+``make check-lanes-tile``        FAIL, 77 of 146 lanes leave M4
+``make check-lanes-top``         stopped before it ran (see below); run again: PASS
+``make scan-tile``, ``scan-top`` PASS, 32 tile segments, 16 chains of 2,956 to 2,973
+``make xcheck``                  PASS
+``make handoff``                 PASS, 18 views written and read back in 222 s
+================================ =========================================================
+
+``check-lanes-top`` and the top's sign-off evaluated the top's content stamps side by side,
+and one removed the other's temporary file::
+
+    mv: cannot stat 'build/yvetot_eq/stamps/synth.sha.new': No such file or directory
+
+The check was run again in the same build after the top's sign-off had finished, and passed
+(768 stubs and 9,225 lanes). Commit 21ec917 gives each evaluation a temporary file of its own.
+Five of the 21 ``make clocks`` results (block shift at TT and FF, tile pins at SS, TT and FF)
+were built by separate ``make`` calls on their own result files beside the run, with the same
+rules, to save time; the run's own ``make clocks`` then found them up to date and summed all
+21.
+
+After it, ``signoff run --release`` ran on each level in the same clone: the tile's read
+``SIGNOFF PASS yvetot_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt,
+levels, faults`` and the top's ``SIGNOFF PASS yvetot_eq: 30 passed; not applicable: frozen,
+antenna, rebuilt, faults``, each with ``record`` comparing its figures with those just
+recorded.
+
+The figures of both sign-offs are in ``runs/signoff.csv``.

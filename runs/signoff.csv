@@ -2,20 +2,20 @@ name,figure,value
 yvetot_eq,bench_adapt_loop_best_cycles,39
 yvetot_eq,bench_adapt_loop_cycles,40
 yvetot_eq,bench_decisions_per_cycle,48
-yvetot_eq,cell_area_um2,1570.7
+yvetot_eq,cell_area_um2,1562.96
 yvetot_eq,core_area_um2,136679
 yvetot_eq,die_area_um2,138288
 yvetot_eq,excepted_endpoints,8611
 yvetot_eq,exceptions,26
-yvetot_eq,hold_slack_ns,0.009302
+yvetot_eq,hold_slack_ns,0.009373
 yvetot_eq,max_delays_ns,14.057
 yvetot_eq,multicycles,3
 yvetot_eq,period_ns,0.9035
-yvetot_eq,power_mw,311.133
-yvetot_eq,setup_slack_ns,0.005955
+yvetot_eq,power_mw,310.924
+yvetot_eq,setup_slack_ns,0.025534
 yvetot_eq,synth_cells,10376
 yvetot_eq,timed_endpoints,19787
-yvetot_eq,wire_length_um,124738
+yvetot_eq,wire_length_um,111680
 yvetot_tile,bench_adapt_loop_best_cycles,39
 yvetot_tile,bench_adapt_loop_cycles,40
 yvetot_tile,bench_decisions_per_cycle,48

@@ -7,7 +7,7 @@ hardened tile, `yvetot_tile`, three symbols each, placed west to east. A top reg
 end of `yvetot_eq` holds the AHB-Lite port, the coefficient banks and the sign-error LMS
 adaptation engine. The block is 820.8 x 168.48 um and holds about 500,000 placed cells.
 
-![Route F, the block with its tiles merged in, M2 (blue) to M5 (orange)](doc/images/yvetot_eq_layout.png)
+![Release 1.0, the block with its tiles merged in, M2 (blue) to M5 (orange)](doc/images/yvetot_eq_layout.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (datapath, pipeline, adaptation,
 resets, floorplan, clock and power plans) and [doc/interface.rst](doc/interface.rst) (ports,
@@ -18,53 +18,56 @@ The review of the plan and the tests that cover each finding are in
 
 ## Status
 
-The tile `yvetot_tile` is **signed off** (SIGNOFF PASS, tile route 5). The block `yvetot_eq`
-is **not signed off**. Route F, built on the views and GDS of tile route 5, passes 28 of the
-sign-off command's 29 checks at the top and fails `drc`: its M6 straps at the tiles'
-mid-height are 1.05 um wide against the rule's 0.64 um. The committed grid splits them into
-two straps of 0.544 um a rail. Route G, routed with it but not signed off, matches the tile
-clock pins again, and misses setup in the flow by 8.9 ps in the top region (runs/route_f.rst). Of the project's own
-scripts, flat timing, lanes, scan, layout, the four-state check and the hand-off read-back
-pass, and three fail: the tile views are up to 49.3 ps from flat timing against the
-specification's 10 ps (`make correlation`), the tile clock pins spread 20.8 ps against the
-plan's 20 ps (`make clocks`, every limit of the specification holds), and 77 of the tile's 146
-lanes leave M4 inside the tile (`make check-lanes-tile`). Each stands in `signoff/pending`
-with its figure, so release 1.0 has not been made.
+Release 1.0 is commit a2d6f7f: one `make signoff SIGNOFF_FLAGS=--record` from a clean
+checkout of it, with `signoff run --release` on both levels after it (run record *Top route H
+and the release run*). It is released with open items.
 
-Figures come from tile route 5 (flow of commit d0fd53b) and top route F (flow of commit
-2576f2d, RTL of commit c986aa8), built and checked in the main build of one session. The
-commit that carries this README differs from route F's flow only in the grid's mid-height
-straps. The figures were not yet reproduced by one `make signoff` from a clean checkout.
+- Both levels are **signed off by the sign-off command**: SIGNOFF PASS for `yvetot_tile`
+  (27 checks) and for `yvetot_eq` (29 checks, built on the views and GDS of the tile of the
+  same run), and `signoff run --release` passes at both levels.
+- Two of the project's own checks fail, so the closure that the specification asks for is
+  **not complete**. Each stands in `signoff/pending` with its figure:
+  - the tile views are up to 48.8 ps from flat timing against the specification's 10 ps
+    (`make correlation`);
+  - 77 of the tile's 146 lanes leave M4 inside the tile (`make check-lanes-tile`).
+- Every other own check passes on the release: flat timing, clocks (the tile pins now match
+  within 18.6 ps), lanes across the channels, scan at both levels, layout, the four-state
+  check and the hand-off read-back.
+- Flat timing of the whole block passes (+3.9 ps setup at SS, +8.6 ps hold at FF), so the
+  block's timing does not rest on the views alone.
+
+Figures come from the release run unless a row says otherwise. Later commits on main change
+the build only in how content stamps write their temporary files; the others bring the
+pending list, records and documents to the release's figures.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decisions per cycle | 48 | 48 | bench, route F sign-off |
-| Adaptation loop | at most 66 cycles | 40 (39 at the other parity of the count) | bench, route F sign-off |
-| Tile setup slack, SS, both modes | at least 0 | +2.6 ps | tile route 5 sign-off |
-| Tile hold slack, FF | at least 0 | +6.2 ps | tile route 5 sign-off |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | tile route 5 sign-off |
-| Top setup slack, SS (tiles by their views) | at least 0 | +6.0 ps | route F sign-off |
-| Top hold slack, FF | at least 0 | +9.3 ps | route F sign-off |
-| Top clock slew, TT | at most 60 ps | 39.5 ps | route F sign-off |
-| Top IR drop | at most 2 % (the tile 1 %) | 1.35 % VDD, 1.26 % VSS (tile 0.38 %) | route F and tile route 5 sign-offs |
-| Top routing, LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | route F sign-off |
-| Top DRC | pass | 2 markers of M6.W.2 on the mid-height straps (sampled windows) | route F sign-off |
-| Top sign-off | SIGNOFF PASS | FAIL, 28 of 29 checks pass, `drc` fails | route F sign-off |
-| Flat setup / hold, SS / FF | at least 0 | +2.7 ps / +8.6 ps | `make flat-timing`, route F |
-| Tile view against flat timing | within 10 ps | up to 49.3 ps (SS, `coef` lane), 44.3 ps on a single hop | `make correlation`, route F |
-| Block insertion delay / skew, SS | 595 / 100 ps | 532.8 / 78.7 ps (TT 421.3 / 63.7, FF 356.6 / 55.1), both modes | `make clocks`, route F |
-| Tile insertion delay / skew, SS | 350 / 80 ps | 163.1 / 26.5 ps | `make clocks`, tile route 5 |
-| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 314.3 to 335.0 ps at SS, spread 20.8 ps | `make clocks`, route F |
-| Lanes straight on M4 across the channels | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, route F |
-| Tile lanes on M4 | all | 77 of 146 leave M4 | `make check-lanes-tile`, tile route 5 |
-| Scan load, capture, unload | every chain | pass: 16 chains of 2,956 to 2,973 flops, 47,386 flops captured; 32 tile segments | `make scan-top`, `make scan-tile` |
-| Four-state check | no unknown control output | pass | `make xcheck` |
-| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.1 %, top region 7.8 %, block 2.3 %; tile 54.7 % | `make check-layout`, route F |
+| Decisions per cycle | 48 | 48 | bench, release sign-off |
+| Adaptation loop | at most 66 cycles | 40 (39 at the other parity of the count) | bench, release sign-off |
+| Tile setup slack, SS, both modes | at least 0 | +2.6 ps | release, tile sign-off |
+| Tile hold slack, FF | at least 0 | +6.2 ps | release, tile sign-off |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; `--release` PASS, 28 checks | release, tile |
+| Top setup slack, SS (tiles by their views) | at least 0 | +25.5 ps | release, top sign-off |
+| Top hold slack, FF | at least 0 | +9.4 ps | release, top sign-off |
+| Top clock slew, TT | at most 60 ps | 25.7 ps | release, top sign-off |
+| Top IR drop | at most 2 % (the tile 1 %) | 1.43 % VDD, 1.43 % VSS (tile 0.34 % and 0.38 %) | release, both sign-offs |
+| Top routing, DRC (283 sampled windows), LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | release, top sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` PASS, 30 checks | release, top |
+| Flat setup / hold, SS / FF | at least 0 | +3.9 ps / +8.6 ps | `make flat-timing`, release |
+| Tile view against flat timing | within 10 ps | up to 48.8 ps (SS, `coef` lane), 43.3 ps on a single hop | `make correlation`, release |
+| Block insertion delay / skew, SS | 595 / 100 ps | 514.5 / 61.9 ps (TT 406.4 / 50.1, FF 346.2 / 45.8), both modes | `make clocks`, release |
+| Tile insertion delay / skew, SS | 350 / 80 ps | 163.1 / 26.5 ps | `make clocks`, release |
+| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 312.9 to 331.5 ps at SS, spread 18.6 ps (TT 18.4, FF 18.6) | `make clocks`, release |
+| Lanes straight on M4 across the channels | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, release build (see the run record) |
+| Tile lanes on M4 | all | 77 of 146 leave M4 | `make check-lanes-tile`, release |
+| Scan load, capture, unload | every chain | pass: 16 chains of 2,956 to 2,973 flops, 47,386 flops captured; 32 tile segments of 89 to 90 | `make scan-top`, `make scan-tile`, release |
+| Four-state check | no unknown control output | pass | `make xcheck`, release |
+| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.1 %, top region 7.6 %, block 2.3 %; tile 54.7 % | `make check-layout`, release |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | both sign-offs |
-| Power at the workload, TT | none set | block 311.1 mW, tile 19.06 mW | route F and tile route 5 sign-offs |
-| Hand-off views read back | all 18 | pass | `make handoff`, route F |
+| Power at the workload, TT | none set | block 310.9 mW, tile 19.06 mW | release, both sign-offs |
+| Hand-off views read back | all 18 | pass | `make handoff`, release |
 
 ## RTL freeze
 
@@ -78,14 +81,25 @@ driven by a lane register and timed over two cycles, after a review of the chang
 
 ## Open work and known weaknesses
 
-- The tile views are 44.3 ps from flat timing on a single hop and up to 49.3 ps on the `coef`
-  lane at SS. The cause is traced in the view correlation record: check arcs carry no derate,
-  every input is characterized at 12 ps of transition, and hold reads the late clock-to-output
-  arc. Scratch views that fix those three reached 3.2 ps on the hop, but the lanes, the loops
-  that tile 15 closes on its own edge and `scan_in[0]` stayed over 10 ps, and the check's
-  flat side reads the loads' slack where it should read the worst path through each pin. None
-  of it is in the flow yet.
+- The tile views are 43.3 ps from flat timing on a single hop and up to 48.8 ps on the `coef`
+  lane at SS, in the release. A trial writer (branch `views-tables`, not on main) that
+  characterizes checks and clock-to-output arcs over both transitions, derates the checks,
+  writes an early view and times the check without clock reconvergence pessimism removal
+  brought samples, decisions and scan within 3.5 ps and the hop within 12.3 ps on route F,
+  but left the lanes 30 to 37 ps off, because a view cuts each crossing wire at the tile edge
+  (view correlation record). The top was not placed on its views.
+- Sign-off and the top flow read the late view only, so hold at the top through the views
+  uses the late clock-to-output, which the trial found up to 19.1 ps later than the earliest
+  at SS. The block's hold is judged flat by `make flat-timing`, which passes with 8.6 ps.
+- Each leaf buffer of the top tree drives two tiles, and the even tile's pin lies about 47 um
+  west along the tiles' mid-height, where the grid's M6 straps run. Tile 10's pin comes about
+  18 ps after the others at SS; the spread of 18.6 ps is under the plan's 20 ps with little
+  to spare, and that leaf wire was not traced.
 - The tile's own lanes leave M4 in 77 of 146 nets despite the guides.
+- In the release run, `make check-lanes-top` stopped before it ran: it evaluated the top's
+  content stamps beside the top's sign-off, and one removed the other's temporary file. The
+  stamps now write files of their own (commit 21ec917), and the check was run again on the
+  release build.
 - The two-cycle `coef` lane is checked by a testbench assertion in `make bench-lane`, which
   CI runs. Sign-off's own bench does not run it, because the bench may not reach inside the
   design there.
@@ -94,10 +108,8 @@ driven by a lane register and timed over two cycles, after a review of the chang
 - The scan simulations judge shift and capture from the netlists' own D pins, one seed, with
   both clocks from one tester clock.
 - The static drop is judged with sign-off's load points at each tile pin's mid-height, and
-  the grid's mid-height straps were placed for them (IR drop record). The split straps of the
-  committed grid are estimated at 1.47 % and 1.48 % and have not been routed.
-- Tile 10's clock pin is 20 ps later than the others on route F, because its leaf wire
-  crosses the tile at mid-height, where the grid's straps now take M6.
+  the grid's mid-height straps were placed for them (IR drop record).
+- Sign-off's DRC runs the deck on 283 of the block's 1,411 windows.
 
 ## Using the repository
 
@@ -117,13 +129,14 @@ line `N passed, N failed`:
   it, `signoff run --early` on it, and `signoff run --early` on the top's synthesized netlist
   with tile views taken from that placement.
 
-On a clean clone of commit 7f19d6d, with an empty home folder, the whole run took 13.6 minutes
-with other runs on the machine.
+On a clean clone of commit 83b618c, with an empty home folder, the whole run took about 12
+minutes with a sign-off run beside it.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off the tile while the
 top is built on its views, and then runs the top's sign-off beside the project's own checks
-and the hand-off views, each step into its own log under `build/signoff-steps/`. It takes
-about four hours at the pinned 8 threads.
+and the hand-off views, each step into its own log under `build/signoff-steps/`. The release
+run took 3 h 4 min at the pinned 8 threads. A release passes `SIGNOFF_FLAGS=--record`, and
+`signoff run signoff/NAME.toml --release` on each level follows it.
 
 Other targets:
 
