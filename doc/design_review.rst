@@ -77,8 +77,8 @@ or run that covers it.
      - ``make clocks`` on release 1.0 (run record *Top route H and the release run*) gives
        the block's insertion delay and skew as 514.5 ps and 61.9 ps at SS against 595 ps and
        100 ps, and the tile pins 312.9 to 331.5 ps from the block pin, against the plan's
-       401 ps, spread 18.6 ps against the plan's 20 ps. Tile 10's pin is the latest by about
-       18 ps, as on routes D and F
+       401 ps, spread 18.6 ps against the plan's 20 ps. Tile 10's pin is the latest, 9.4 ps
+       after the next one, as on routes D and F
    * - 9
      - 27,000 cells at 0.10 um2 fill a 37 um tile to 53% before taps, tree and repair.
      - serious

@@ -92,9 +92,9 @@ driven by a lane register and timed over two cycles, after a review of the chang
   uses the late clock-to-output, which the trial found up to 19.1 ps later than the earliest
   at SS. The block's hold is judged flat by `make flat-timing`, which passes with 8.6 ps.
 - Each leaf buffer of the top tree drives two tiles, and the even tile's pin lies about 47 um
-  west along the tiles' mid-height, where the grid's M6 straps run. Tile 10's pin comes about
-  18 ps after the others at SS; the spread of 18.6 ps is under the plan's 20 ps with little
-  to spare, and that leaf wire was not traced.
+  west along the tiles' mid-height, where the grid's M6 straps run. Tile 10's pin is the
+  latest at SS, 9.4 ps after the next one; the spread of 18.6 ps is under the plan's 20 ps
+  with little to spare, and that leaf wire was not traced.
 - The tile's own lanes leave M4 in 77 of 146 nets despite the guides.
 - In the release run, `make check-lanes-top` stopped before it ran: it evaluated the top's
   content stamps beside the top's sign-off, and one removed the other's temporary file. The
