@@ -54,7 +54,8 @@ TILE_FLOORPLAN_TCL := flow/yvetot_tile/pre_floorplan.tcl flow/yvetot_tile/floorp
 TILE_PLACE_TCL := flow/yvetot_tile/post_global_place.tcl flow/yvetot_tile/post_resize.tcl \
                   flow/yvetot_tile/post_detail_place.tcl
 TILE_CTS_TCL := flow/yvetot_tile/clock.tcl flow/yvetot_tile/post_cts.tcl
-TILE_ROUTE_TCL := flow/yvetot_tile/pre_global_route.tcl flow/yvetot_tile/post_global_route.tcl
+TILE_ROUTE_TCL := flow/yvetot_tile/pre_global_route.tcl flow/yvetot_tile/post_global_route.tcl \
+                  flow/yvetot_tile/pre_detail_route.tcl
 
 # Each stamp takes the config's own sections: synthesis up to the floorplan, floorplan and
 # placement up to the clock tree, then the clock tree and routing sections.
@@ -173,9 +174,25 @@ test-lanes-tile:
 	    || { echo "$$log" | tail -20; exit 1; }
 	@echo "lanes.tcl rejects tests/cases/yvetot_tile_bent_lane.tcl as it should"
 
+# Straight lanes' pins against the grid's stack pads (post_pdn.tcl makes the same check).
+.PHONY: check-lane-clearance test-lane-clearance
+TILE_CLEARANCE = $(OPENROAD) flow/yvetot_tile/lane_clearance.tcl
+
+check-lane-clearance: $(TILE_RESULTS)/2_floorplan.odb
+	CHECK_DB=$< $(TILE_CLEARANCE)
+
+test-lane-clearance: $(TILE_RESULTS)/2_floorplan.odb
+	@if log=$$(CHECK_DB=$< CHECK_FAULT=tests/cases/yvetot_tile_lane_on_rail.tcl $(TILE_CLEARANCE) 2>&1); then \
+	    echo "$$log" | tail -20; echo "lane_clearance.tcl accepted tests/cases/yvetot_tile_lane_on_rail.tcl"; exit 1; \
+	fi; \
+	echo "$$log" | grep -q 'Straight lane pin coef_west_in\[0\] at y' || { echo "$$log" | tail -20; exit 1; }
+	@echo "lane_clearance.tcl rejects tests/cases/yvetot_tile_lane_on_rail.tcl as it should"
+
 ci-tile: place-tile
 	$(MAKE) --no-print-directory check-tile
 	$(MAKE) --no-print-directory test-check-tile
+	$(MAKE) --no-print-directory check-lane-clearance
+	$(MAKE) --no-print-directory test-lane-clearance
 
 # TOP
 

@@ -86,3 +86,4 @@ export POST_CTS_TCL = $(TILE_FLOW_DIR)/post_cts.tcl
 
 export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/post_global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TILE_FLOW_DIR)/pre_detail_route.tcl

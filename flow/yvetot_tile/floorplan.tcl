@@ -103,9 +103,67 @@ foreach segment $segments {
     incr index
 }
 
-# The lanes of one band share its tracks bit by bit, so each lane centres on the band.
+# STRAIGHT LANES
+# A lane that a feedthrough buffer carries from edge to edge runs on its pin's track the whole
+# way (pre_detail_route.tcl draws it so), and that track passes a supply stack at every rail
+# under every M5 strap. The stack's M4 pad covers the rail by half its height and is an end of
+# line at both short sides, so a straight lane keeps its centre at least that half, the M4
+# end-of-line distance and half an M4 wire off each rail (0.064 um). On route 5, where the
+# pins ignored the rails, lanes 0.054 um off a rail jogged round the pads through M2 and M3 at
+# the strap columns. post_pdn.tcl checks the clearance on the built grid.
+set straight {}
+foreach buffer [pins::feedthrough_buffers] {
+    foreach iterm [$buffer getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        foreach bterm [$net getBTerms] {
+            dict set straight [$bterm getName] 1
+        }
+    }
+}
+set lane_metal [[ord::get_db_tech] findLayer $tile::lane_layer]
+set tile::rail_clearance [expr {$tile::rail_pad / 2 + [pins::microns [$lane_metal getWidth]] / 2 \
+    + max($tile::eol_within, [pins::microns [$lane_metal getSpacing]])}]
+set tile::rail_origin $core_south
+proc clear_of_rails {track} {
+    set offset [expr {fmod([track_y $track] - $tile::rail_origin, $tile::row)}]
+    return [expr {min($offset, $tile::row - $offset) >= $tile::rail_clearance - 1e-6}]
+}
+utl::info FLW 905 [format "%d pins of straight lanes keep %.3f um off the rails." \
+    [dict size $straight] $tile::rail_clearance]
+
+# The lanes of one band share its tracks bit by bit, so each lane centres on the band. Each
+# pair takes the next free track going south whose neighbours are free too, and a straight
+# lane only one clear of the rails; a first pass from the centre measures the span.
+proc band_slots {pairs start commit} {
+    upvar taken taken track_count track_count straight straight
+    set slots {}
+    set track $start
+    foreach pair $pairs {
+        lassign $pair west east
+        set needs_clear [expr {[dict exists $straight $west] || [dict exists $straight $east]}]
+        while {1} {
+            if {$track < 0} {
+                utl::error FLW 904 "The west and east edges are full below the band of $west."
+            }
+            if {![info exists taken($track)] && ![info exists taken([expr {$track - 1}])] \
+                    && ![info exists taken([expr {$track + 1}])] \
+                    && (!$needs_clear || [clear_of_rails $track])} {
+                break
+            }
+            incr track -1
+        }
+        lappend slots $track
+        if {$commit} {
+            set taken($track) 1
+        }
+        incr track [expr {-$tile::pin_pitch}]
+    }
+    return $slots
+}
+
 proc place_band {lanes centre} {
-    upvar taken taken track_count track_count
+    upvar taken taken track_count track_count straight straight
     set groups {}
     foreach {west_bus east_bus} $lanes {
         set west_bits [pins::bus $west_bus]
@@ -124,8 +182,10 @@ proc place_band {lanes centre} {
             }
         }
     }
-    set slots [pins::allocate $track_count taken [llength $pairs] [track_of $centre] $tile::pin_pitch]
-    foreach pair $pairs track [lreverse $slots] {
+    set trial [band_slots $pairs [track_of $centre] 0]
+    set span [expr {[lindex $trial 0] - [lindex $trial end]}]
+    set start [expr {min($track_count - 2, [track_of $centre] + $span / 2)}]
+    foreach pair $pairs track [band_slots $pairs $start 1] {
         lassign $pair west east
         pins::place $west west $tile::lane_layer [track_y $track]
         pins::place $east east $tile::lane_layer [track_y $track]

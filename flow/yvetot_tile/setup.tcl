@@ -44,6 +44,8 @@ namespace eval tile {
     variable lane_layer M4
     variable edge_layer M5
     variable pin_pitch 2                   ;# lane pins every second M4 track
+    variable rail_pad 0.024                ;# M4 pad height of the grid's M2 to M5 stacks
+    variable eol_within 0.040              ;# M4 end-of-line rule: no wire this near a pad's side
 
     # POWER
 
@@ -375,4 +377,80 @@ proc tile::report_utilization {} {
     utl::info FLW 924 [format "Core utilization %.1f %% (placement bound %.0f to %.0f %%)." \
         [expr {100 * $value}] [expr {100 * $low}] [expr {100 * $high}]]
     return $value
+}
+
+# Every pin of a straight lane must clear each M4 pad of the grid's supply stacks by the M4
+# end-of-line distance (a pad is an end of line at both its short sides), so that the lane can
+# stay on its track past every strap. floorplan.tcl chooses the tracks from the rails and the
+# pad height in rail_pad; this reads both off the built grid.
+proc tile::assert_lane_clearance {} {
+    variable lane_layer
+    variable rail_pad
+    variable eol_within
+    set block [ord::get_db_block]
+    set metal [[ord::get_db_tech] findLayer $lane_layer]
+    set spacing [expr {max([$metal getSpacing], [pins::dbu $eol_within])}]
+    set pads {}
+    set tallest 0
+    foreach supply {VDD VSS} {
+        foreach swire [[$block findNet $supply] getSWires] {
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set via [$sbox getBlockVia]
+                if {$via eq "NULL"} {
+                    set via [$sbox getTechVia]
+                }
+                lassign [$sbox getViaXY] x y
+                foreach box [$via getBoxes] {
+                    if {[$box getTechLayer] ne $metal} continue
+                    dict set pads [list [expr {[$box yMin] + $y}] [expr {[$box yMax] + $y}]] 1
+                    set tallest [expr {max($tallest, [$box yMax] - [$box yMin])}]
+                }
+            }
+        }
+    }
+    if {![dict size $pads]} {
+        utl::error FLW 906 "The grid has no $lane_layer pad to check the lanes against."
+    }
+    if {$tallest > [pins::dbu $rail_pad]} {
+        utl::error FLW 906 [format "A stack's %s pad is %.3f um high, over the %.3f um that the\
+            pins were placed for." $lane_layer [pins::microns $tallest] $rail_pad]
+    }
+    set checked 0
+    set near {}
+    foreach buffer [pins::feedthrough_buffers] {
+        foreach iterm [$buffer getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach bterm [$net getBTerms] {
+                foreach bpin [$bterm getBPins] {
+                    foreach box [$bpin getBoxes] {
+                        if {[$box getTechLayer] ne $metal} continue
+                        incr checked
+                        foreach pad [dict keys $pads] {
+                            lassign $pad low high
+                            if {$low < [$box yMax] + $spacing && $high > [$box yMin] - $spacing} {
+                                lappend near [format "%s at y %.3f um (pad %.3f to %.3f um)" \
+                                    [$bterm getName] [pins::microns [expr {([$box yMin] + [$box yMax]) / 2}]] \
+                                    [pins::microns $low] [pins::microns $high]]
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+    }
+    if {!$checked} {
+        utl::error FLW 906 "No pin of a straight lane is on $lane_layer."
+    }
+    if {[llength $near]} {
+        foreach line [lrange $near 0 9] {
+            utl::warn FLW 906 "Straight lane pin $line is within the $lane_layer end-of-line distance of a stack pad."
+        }
+        utl::error FLW 906 "[llength $near] of $checked straight lane pins come within the\
+            $lane_layer end-of-line distance of a supply stack's pad."
+    }
+    utl::info FLW 906 [format "%d straight lane pins clear all %d rows of %s stack pads (%.3f um\
+        high at most)." $checked [dict size $pads] $lane_layer [pins::microns $tallest]]
 }
