@@ -173,6 +173,12 @@ test-lanes-tile:
 	echo "$$log" | grep -q 'FAIL lanes: coef_east_out\[0\]: .*M2 away from its ends' \
 	    || { echo "$$log" | tail -20; exit 1; }
 	@echo "lanes.tcl rejects tests/cases/yvetot_tile_bent_lane.tcl as it should"
+	@if log=$$(CHECK_DB=$(TILE_LANES_DB) CHECK_FAULT=tests/cases/yvetot_tile_open_lane.tcl $(TILE_LANES) 2>&1); then \
+	    echo "$$log" | tail -20; echo "lanes.tcl accepted tests/cases/yvetot_tile_open_lane.tcl"; exit 1; \
+	fi; \
+	echo "$$log" | grep -q 'FAIL lanes: coef_east_out\[1\]: .*the wire does not reach coef_feedthrough.lane' \
+	    || { echo "$$log" | tail -20; exit 1; }
+	@echo "lanes.tcl rejects tests/cases/yvetot_tile_open_lane.tcl as it should"
 
 # Straight lanes' pins against the grid's stack pads (post_pdn.tcl makes the same check).
 .PHONY: check-lane-clearance test-lane-clearance

@@ -106,6 +106,97 @@ proc wire_shapes {net} {
     return $shapes
 }
 
+# Terminals of the net that its wire does not reach from its port. Shapes join where they
+# touch on one layer, and a via joins its bottom and top layers inside its outline; the port
+# is its pin box on the lane layer, and a cell pin is its box on M1.
+proc iterm_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc via_layers {shape} {
+    set via [$shape getTechVia]
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc touches {a b} {
+    lassign $a x0 y0 x1 y1
+    lassign $b u0 v0 u1 v1
+    return [expr {$x0 <= $u1 && $u0 <= $x1 && $y0 <= $v1 && $v0 <= $y1}]
+}
+
+proc unreached {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return [concat [lmap bterm [$net getBTerms] {$bterm getName}] \
+            [lmap iterm [$net getITerms] {iterm_name $iterm}]]
+    }
+    # Nodes: {layers box}, shapes first, then the port, then the cell pins.
+    set nodes {}
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            if {[$shape isVia]} {
+                lappend nodes [list [via_layers $shape] $box]
+            } else {
+                lappend nodes [list [list [[$shape getTechLayer] getName]] $box]
+            }
+        }
+    }
+    set terminals {}
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend terminals [list [$bterm getName] [list [[$box getTechLayer] getName]] \
+                    [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend terminals [list [iterm_name $iterm] M1 \
+            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    foreach terminal $terminals {
+        lassign $terminal name layers box
+        lappend nodes [list $layers $box $name]
+    }
+    # Flood from the port's pin.
+    set start [expr {[llength $nodes] - [llength $terminals]}]
+    set reached [dict create $start 1]
+    set queue [list $start]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        lassign [lindex $nodes $current] layers box
+        for {set other 0} {$other < [llength $nodes]} {incr other} {
+            if {[dict exists $reached $other]} continue
+            lassign [lindex $nodes $other] other_layers other_box
+            set shared 0
+            foreach layer $layers {
+                if {$layer in $other_layers} {
+                    set shared 1
+                    break
+                }
+            }
+            if {$shared && [touches $box $other_box]} {
+                dict set reached $other 1
+                lappend queue $other
+            }
+        }
+    }
+    set missing {}
+    for {set index $start} {$index < [llength $nodes]} {incr index} {
+        if {![dict exists $reached $index]} {
+            lappend missing [lindex $nodes $index 2]
+        }
+    }
+    return [lsort -unique $missing]
+}
+
 proc centre_x {box} {
     return [expr {([$box xMin] + [$box xMax]) / 2}]
 }
@@ -160,6 +251,9 @@ foreach lane [lsort -index 0 $lanes] {
     if {![llength $found]} {
         set found $vias
     }
+    foreach name [unreached $net] {
+        lappend found "the wire does not reach $name"
+    }
 
     # M4 must carry the lane wherever it is away from its ends.
     set gaps {}
@@ -198,7 +292,7 @@ if {[llength $problems]} {
     foreach problem $problems {
         puts "FAIL lanes: $problem"
     }
-    puts "FAIL [llength $problems] lanes leave $tile::lane_layer"
+    puts "FAIL [llength $problems] lanes leave $tile::lane_layer or miss a pin"
     exit 1
 }
-puts "PASS every lane runs on $tile::lane_layer across the tile, with pin-access jogs only at its ends"
+puts "PASS every lane runs on $tile::lane_layer across the tile, with pin-access jogs only at its ends, and joins its pins"
