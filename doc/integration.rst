@@ -225,6 +225,29 @@ FF sample/decision 384    8.4    11: ``sample_in[5]``         14.2   10: ``sampl
 FF scan            1024   21.7   0: ``scan_west_in[0]``       20.5   10: ``scan_east_in[15]``
 ================== ====== ====== ============================ ====== ============================
 
+The closure run of commit 837e730 (the same comparison, on the tile whose lanes are routed
+first on their own tracks and the top built on it; not declared a release) gives:
+
+================== ====== ====== ============================ ====== ============================
+Corner and class   Pins   Setup  Worst setup pin              Hold   Worst hold pin
+================== ====== ====== ============================ ====== ============================
+SS hop             5901   37.2   1: ``grad_east_in[96]``      38.3   2: ``grad_east_in[18]``
+SS broadcast lane  4537   41.4   8: ``coef_east_out[36]``     36.9   0: ``wrap_east_in[0]``
+SS network lane    5184   25.6   0: ``suffix_east_in[18]``    31.4   2: ``suffix_east_in[1]``
+SS sample/decision 384    18.9   7: ``sample_in[7]``          20.8   2: ``sample_in[0]``
+SS scan            1024   31.4   0: ``scan_west_in[3]``       29.7   2: ``scan_west_in[9]``
+TT hop             5901   25.6   1: ``grad_east_in[96]``      30.1   2: ``grad_east_in[108]``
+TT broadcast lane  4537   25.3   0: ``coef_east_out[36]``     19.9   14: ``wrap_west_out[22]``
+TT network lane    5184   21.5   0: ``suffix_east_in[18]``    23.8   2: ``suffix_east_in[1]``
+TT sample/decision 384    12.3   9: ``sample_in[7]``          16.4   2: ``sample_in[17]``
+TT scan            1024   23.4   0: ``scan_west_in[3]``       22.9   2: ``scan_east_in[15]``
+FF hop             5901   19.5   1: ``grad_east_in[124]``     23.9   2: ``grad_east_in[108]``
+FF broadcast lane  4537   20.7   9: ``coef_east_out[36]``     15.5   8: ``wrap_east_in[22]``
+FF network lane    5184   19.6   2: ``suffix_west_out[10]``   18.4   2: ``suffix_east_in[1]``
+FF sample/decision 384    9.4    15: ``sample_in[7]``         12.9   2: ``sample_in[17]``
+FF scan            1024   21.8   0: ``scan_west_in[3]``       18.5   2: ``scan_east_in[15]``
+================== ====== ====== ============================ ====== ============================
+
 The comparison covers the ``func`` mode only, and pins that no path reaches in either
 session (147 hop pins, 135 lane pins and 2,752 network lane pins, mostly constants of the
 identity maps) are counted apart. The flat side reads the slack of the loads beyond each pin,
@@ -242,4 +265,6 @@ Open items
 
 Release 1.0 passes the sign-off command at both levels. The project's own checks fail on the
 tile models' correlation (up to 48.8 ps against 10 ps), and on 77 tile lanes that
-leave M4 inside the tile. The README keeps the list with its figures.
+leave M4 inside the tile. In the later closure run of commit 837e730 both levels pass the
+sign-off command again, every tile lane runs on M4, and only the correlation fails (up to
+41.4 ps). The README keeps the list with its figures.

@@ -478,10 +478,22 @@ floorplan check reads.
 Pins
 ~~~~
 
-Lane pins are on M4, every second track (96 nm). An east pin and its west partner share one
-track, so every ``LANE_east_out`` meets the next tile's ``LANE_west_in`` at the same offset and
-layer, and likewise ``LANE_west_out`` and ``LANE_east_in``. The lanes of one band share their
-tracks bit by bit, so that each lane is centred on its band.
+Lane pins are on M4, at least every second track (96 nm). An east pin and its west partner
+share one track, so every ``LANE_east_out`` meets the next tile's ``LANE_west_in`` at the same
+offset and layer, and likewise ``LANE_west_out`` and ``LANE_east_in``. The lanes of one band
+share their tracks bit by bit, so that each lane is centred on its band.
+
+A straight lane (one that a feedthrough buffer carries across the tile: ``coef``, ``ctrl``,
+``test``, ``wrap`` and the buffered ``prefix`` and ``suffix`` lanes, 330 in all) runs on its pin's
+track from edge to edge, and that track passes a supply stack at every rail under every M5
+strap. The stack's M4 pad is 24 nm high, centred on the rail, and both its short sides are
+ends of line, so the M4 end-of-line rule (no wire within 40 nm of the side of a line end)
+keeps a passing wire's centre at least 12 + 40 + 12 = 64 nm from the rail. Rails are 270 nm
+apart and M4 tracks 48 nm, so 24 of every 45 tracks clear that, in runs of three, and
+a straight lane takes the next clear track whose neighbours are free. The bands then hold 2
+straight lanes per row instead of 2.8. The flow checks the clearance on the
+built grid (``post_pdn.tcl``; ``make check-lane-clearance``, whose bad case moves one pin next
+to a rail).
 
 ================================ ======== ===== ===========================================
 Pins                             Edge     Layer Position
@@ -560,6 +572,17 @@ more than 2 um, and ``coef_east_out[66]`` missed its budget by 0.37 ps with 35 u
 39 vias. Before global routing, the flow therefore gives the lane nets the clock nets' layer
 range (M4 and M5), and after it replaces each lane's guide with one that runs on M4 along the
 input pin's row to the buffer, with a drop on M3 to each load's row.
+
+With guides alone, the detailed router still moved lanes to other tracks of their GCell row
+(77 of the 146 buffered lanes left M4 on tile route 5): at the edges, where the taps and lane
+buffers stand in one column, and at the strap columns, where a lane on a track 54 nm from a
+rail jogged through M2 and M3 round each stack pad. The flow therefore routes the straight
+lanes first, alone: a separate run of the detailed router on the global route database with
+every other signal net removed, whose lane wires are copied back as FIXED wires. With nothing
+else to avoid, each lane stays on its pin's track, which is clear of the pads, and drops to its
+loads from their own columns. The flow's detailed route then routes every other net round
+them, since the router leaves a net alone that already has a wire. The top's lanes across the
+channels are drawn as fixed wires outright, because there each joins two tile pins on M4.
 
 Margins
 ~~~~~~~

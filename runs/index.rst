@@ -38,6 +38,14 @@ top route H (region        a2d6f7f   GDS, flow      +25.5     0          +9.4   
 members, hold first)
 release 1.0 (clean         a2d6f7f   GDS, sign-off  +25.5     0          +9.4    0      0     120,190     route_h
 checkout, both levels)
+tile trunk trial           a2d6f7f*  detailed route n/a       n/a        n/a     n/a    0     n/a         tile_lanes
+closure run 1 (bare lane   4c36e53   tile sign-off  +3.4      0          +2.0    0      0     3,860       tile_lanes
+trunks, stopped)
+tile two-pass trials       4c36e53*  detailed route n/a       n/a        n/a     n/a    0     n/a         tile_lanes
+tile route 6 (lanes        837e730   GDS, sign-off  +4.4      0          +5.6    0      0     3,860       tile_lanes
+routed first)
+closure run (clean         837e730   GDS, sign-off  +18.2     0          +9.7    0      0     120,193     tile_lanes
+checkout, both levels)
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -61,6 +69,13 @@ sign-offs are the runs now recorded in runs/signoff.csv. The view tables trial i
 branch ``views-tables``, not on main: it wrote tile views and ran the correlation on route
 F's database (see its record).
 
+The tile trunk trial and the two-pass trials ran the flow's detailed route stage alone, at 8
+threads, on the global route database of an earlier run (marked *); their figures are the
+router's violations and the lanes check. Closure run 1 is a clean checkout of 4c36e53 at 8
+threads, stopped after the tile's sign-off had failed on 330 open lanes; its slack is from
+that failed sign-off. The closure run is a clean checkout of 837e730 at 8 threads; its
+sign-offs are the runs now recorded in runs/signoff.csv.
+
 The records:
 
 * ``repipeline.rst``: the multiply and sum moved from two stages to three.
@@ -75,3 +90,5 @@ The records:
   lane.
 * ``route_h.rst``: route G's setup miss traced to the legalizer, top route H, and the release
   run.
+* ``tile_lanes.rst``: where the tile's lanes left M4, the trunk trial, the lanes left open by
+  bare trunks, the lanes routed first on their own tracks (tile route 6), and the closure run.

@@ -2,32 +2,32 @@ name,figure,value
 yvetot_eq,bench_adapt_loop_best_cycles,39
 yvetot_eq,bench_adapt_loop_cycles,40
 yvetot_eq,bench_decisions_per_cycle,48
-yvetot_eq,cell_area_um2,1562.96
+yvetot_eq,cell_area_um2,1566.39
 yvetot_eq,core_area_um2,136679
 yvetot_eq,die_area_um2,138288
 yvetot_eq,excepted_endpoints,8611
 yvetot_eq,exceptions,26
-yvetot_eq,hold_slack_ns,0.009373
+yvetot_eq,hold_slack_ns,0.009699
 yvetot_eq,max_delays_ns,14.057
 yvetot_eq,multicycles,3
 yvetot_eq,period_ns,0.9035
-yvetot_eq,power_mw,310.924
-yvetot_eq,setup_slack_ns,0.025534
+yvetot_eq,power_mw,309.841
+yvetot_eq,setup_slack_ns,0.018228
 yvetot_eq,synth_cells,10376
 yvetot_eq,timed_endpoints,19787
-yvetot_eq,wire_length_um,111680
+yvetot_eq,wire_length_um,111703
 yvetot_tile,bench_adapt_loop_best_cycles,39
 yvetot_tile,bench_adapt_loop_cycles,40
 yvetot_tile,bench_decisions_per_cycle,48
-yvetot_tile,cell_area_um2,3866.57
+yvetot_tile,cell_area_um2,3860.23
 yvetot_tile,core_area_um2,7150.73
 yvetot_tile,die_area_um2,7375.38
 yvetot_tile,excepted_endpoints,0
 yvetot_tile,exceptions,2
-yvetot_tile,hold_slack_ns,0.006172
+yvetot_tile,hold_slack_ns,0.005639
 yvetot_tile,period_ns,0.9035
-yvetot_tile,power_mw,19.0588
-yvetot_tile,setup_slack_ns,0.002558
+yvetot_tile,power_mw,18.9903
+yvetot_tile,setup_slack_ns,0.004363
 yvetot_tile,synth_cells,27214
 yvetot_tile,timed_endpoints,12712
-yvetot_tile,wire_length_um,140306
+yvetot_tile,wire_length_um,140285

@@ -18,56 +18,60 @@ The review of the plan and the tests that cover each finding are in
 
 ## Status
 
-Release 1.0 is commit a2d6f7f: one `make signoff SIGNOFF_FLAGS=--record` from a clean
-checkout of it, with `signoff run --release` on both levels after it (run record *Top route H
-and the release run*). It is released with open items.
+Release 1.0 is commit a2d6f7f (tag `release-1.0`): one `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout, with `signoff run --release` on both levels after it (run record *Top
+route H and the release run*). It is released with open items.
 
-- Both levels are **signed off by the sign-off command**: SIGNOFF PASS for `yvetot_tile`
-  (27 checks) and for `yvetot_eq` (29 checks, built on the views and GDS of the tile of the
-  same run), and `signoff run --release` passes at both levels.
-- Two of the project's own checks fail, so the closure that the specification asks for is
-  **not complete**. Each stands in `signoff/pending` with its figure:
-  - the tile views are up to 48.8 ps from flat timing against the specification's 10 ps
-    (`make correlation`);
-  - 77 of the tile's 146 lanes leave M4 inside the tile (`make check-lanes-tile`).
-- Every other own check passes on the release: flat timing, clocks (the tile pins now match
-  within 18.6 ps), lanes across the channels, scan at both levels, layout, the four-state
-  check and the hand-off read-back.
-- Flat timing of the whole block passes (+3.9 ps setup at SS, +8.6 ps hold at FF), so the
+The figures below come from the **closure run** of commit 837e730: one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout, which builds the tile whose lanes are routed
+first on their own tracks (tile route 6, run record *Tile lanes on M4*) and the top on it.
+The closure run has not been declared a release: `signoff run --release` passed on its tile
+and was not run on its top.
+
+- Both levels are **signed off by the sign-off command** in the closure run: SIGNOFF PASS for
+  `yvetot_tile` (27 checks; `--release` PASS, 28) and for `yvetot_eq` (29 checks, built
+  on the views and GDS of the tile of the same run).
+- Every own check passes in the closure run except one, so the closure that the
+  specification asks for is **not complete** and the block is **not signed off in full**:
+  the tile views are up to 41.4 ps from flat timing against the specification's 10 ps
+  (`make correlation`). The item stands in `signoff/pending` with its figure, after three
+  recorded attempts (view correlation record).
+- Flat timing, clocks, the tile's lanes (all 146 on M4 and joined to their pins, against 77
+  off M4 in release 1.0), the lanes across the channels, scan at both levels, layout, the
+  four-state check and the hand-off read-back pass.
+- Flat timing of the whole block passes (+18.2 ps setup at SS, +8.4 ps hold at FF), so the
   block's timing does not rest on the views alone.
 
-Figures come from the release run unless a row says otherwise. Later commits on main change
-the build only in how content stamps write their temporary files; the others bring the
-pending list, records and documents to the release's figures.
+Later commits on main change only records and documents.
 
 ## Targets and results
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Decisions per cycle | 48 | 48 | bench, release sign-off |
-| Adaptation loop | at most 66 cycles | 40 (39 at the other parity of the count) | bench, release sign-off |
-| Tile setup slack, SS, both modes | at least 0 | +2.6 ps | release, tile sign-off |
-| Tile hold slack, FF | at least 0 | +6.2 ps | release, tile sign-off |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; `--release` PASS, 28 checks | release, tile |
-| Top setup slack, SS (tiles by their views) | at least 0 | +25.5 ps | release, top sign-off |
-| Top hold slack, FF | at least 0 | +9.4 ps | release, top sign-off |
-| Top clock slew, TT | at most 60 ps | 25.7 ps | release, top sign-off |
-| Top IR drop | at most 2 % (the tile 1 %) | 1.43 % VDD, 1.43 % VSS (tile 0.34 % and 0.38 %) | release, both sign-offs |
-| Top routing, DRC (283 sampled windows), LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | release, top sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` PASS, 30 checks | release, top |
-| Flat setup / hold, SS / FF | at least 0 | +3.9 ps / +8.6 ps | `make flat-timing`, release |
-| Tile view against flat timing | within 10 ps | up to 48.8 ps (SS, `coef` lane), 43.3 ps on a single hop | `make correlation`, release |
-| Block insertion delay / skew, SS | 595 / 100 ps | 514.5 / 61.9 ps (TT 406.4 / 50.1, FF 346.2 / 45.8), both modes | `make clocks`, release |
-| Tile insertion delay / skew, SS | 350 / 80 ps | 163.1 / 26.5 ps | `make clocks`, release |
-| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 312.9 to 331.5 ps at SS, spread 18.6 ps (TT 18.4, FF 18.6) | `make clocks`, release |
-| Lanes straight on M4 across the channels | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, release build (see the run record) |
-| Tile lanes on M4 | all | 77 of 146 leave M4 | `make check-lanes-tile`, release |
-| Scan load, capture, unload | every chain | pass: 16 chains of 2,956 to 2,973 flops, 47,386 flops captured; 32 tile segments of 89 to 90 | `make scan-top`, `make scan-tile`, release |
-| Four-state check | no unknown control output | pass | `make xcheck`, release |
-| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.1 %, top region 7.6 %, block 2.3 %; tile 54.7 % | `make check-layout`, release |
+| Decisions per cycle | 48 | 48 | bench, closure run sign-off |
+| Adaptation loop | at most 66 cycles | 40 (39 at the other parity of the count) | bench, closure run sign-off |
+| Tile setup slack, SS, both modes | at least 0 | +4.4 ps | closure run, tile sign-off |
+| Tile hold slack, FF | at least 0 | +5.6 ps | closure run, tile sign-off |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks; `--release` PASS, 28 checks | closure run, tile |
+| Top setup slack, SS (tiles by their views) | at least 0 | +18.2 ps | closure run, top sign-off |
+| Top hold slack, FF | at least 0 | +9.7 ps | closure run, top sign-off |
+| Top clock slew, TT | at most 60 ps | 19.2 ps | closure run, top sign-off |
+| Top IR drop | at most 2 % (the tile 1 %) | 1.42 % VDD, 1.43 % VSS (tile 0.41 % and 0.36 %) | closure run, both sign-offs |
+| Top routing, DRC (283 sampled windows), LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | closure run, top sign-off |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` not run (release 1.0: PASS, 30) | closure run, top |
+| Flat setup / hold, SS / FF | at least 0 | +18.2 ps / +8.4 ps | `make flat-timing`, closure run |
+| Tile view against flat timing | within 10 ps | up to 41.4 ps (SS, `coef` lane), 38.3 ps on a single hop | `make correlation`, closure run |
+| Block insertion delay / skew, SS | 595 / 100 ps | 513.3 / 59.2 ps (TT 405.3 / 47.9, FF 342.3 / 40.6) | `make clocks`, closure run |
+| Tile insertion delay / skew, SS | 350 / 80 ps | 159.0 / 19.8 ps, both modes | `make clocks`, closure run |
+| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 311.8 to 324.8 ps at SS, spread 13.0 ps (TT 12.4, FF 12.5) | `make clocks`, closure run |
+| Lanes straight on M4 across the channels | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, closure run |
+| Tile lanes on M4, joined to their pins | all | pass, 146 lanes (release 1.0: 77 left M4) | `make check-lanes-tile`, closure run |
+| Scan load, capture, unload | every chain | pass: 16 chains of 2,956 to 2,973 flops, 47,386 flops captured; 32 tile segments of 89 to 90 | `make scan-top`, `make scan-tile`, closure run |
+| Four-state check | no unknown control output | pass | `make xcheck`, closure run |
+| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.0 %, top region 7.6 %, block 2.1 %; tile 54.6 % | `make check-layout`, closure run |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | both sign-offs |
-| Power at the workload, TT | none set | block 310.9 mW, tile 19.06 mW | release, both sign-offs |
-| Hand-off views read back | all 18 | pass | `make handoff`, release |
+| Power at the workload, TT | none set | block 309.8 mW, tile 18.99 mW | closure run, both sign-offs |
+| Hand-off views read back | all 18 | pass, in 199 s | `make handoff`, closure run |
 
 ## RTL freeze
 
@@ -81,8 +85,8 @@ driven by a lane register and timed over two cycles, after a review of the chang
 
 ## Open work and known weaknesses
 
-- The tile views are 43.3 ps from flat timing on a single hop and up to 48.8 ps on the `coef`
-  lane at SS, in the release. A trial writer (branch `views-tables`, not on main) that
+- The tile views are up to 38.3 ps from flat timing on a single hop and up to 41.4 ps on
+  the `coef` lane at SS in the closure run (43.3 and 48.8 ps in release 1.0). A trial writer (branch `views-tables`, not on main) that
   characterizes checks and clock-to-output arcs over both transitions, derates the checks,
   writes an early view and times the check without clock reconvergence pessimism removal
   brought samples, decisions and scan within 3.5 ps and the hop within 12.3 ps on route F,
@@ -90,16 +94,19 @@ driven by a lane register and timed over two cycles, after a review of the chang
   (view correlation record). The top was not placed on its views.
 - Sign-off and the top flow read the late view only, so hold at the top through the views
   uses the late clock-to-output, which the trial found up to 19.1 ps later than the earliest
-  at SS. The block's hold is judged flat by `make flat-timing`, which passes with 8.6 ps.
+  at SS. The block's hold is judged flat by `make flat-timing`, which passes with 8.4 ps.
 - Each leaf buffer of the top tree drives two tiles, and the even tile's pin lies about 47 um
-  west along the tiles' mid-height, where the grid's M6 straps run. Tile 10's pin is the
-  latest at SS, 9.4 ps after the next one; the spread of 18.6 ps is under the plan's 20 ps
-  with little to spare, and that leaf wire was not traced.
-- The tile's own lanes leave M4 in 77 of 146 nets despite the guides.
-- In the release run, `make check-lanes-top` stopped before it ran: it evaluated the top's
-  content stamps beside the top's sign-off, and one removed the other's temporary file. The
-  stamps now write files of their own (commit 21ec917), and the check was run again on the
-  release build.
+  west along the tiles' mid-height, where the grid's M6 straps run. In release 1.0 tile 10's
+  pin was the latest at SS, 9.4 ps after the next one (spread 18.6 ps); in the closure run the
+  spread is 13.0 ps and tile 2's pin is the latest. That leaf wire was not traced.
+- The tile's straight lanes are routed in a pass of their own with every other M4 track
+  blocked, and kept as FIXED wires. The flow depends on two router behaviours seen here and
+  not documented: the detailed router leaves alone a net that already has a wire, and it
+  stops with a segmentation fault when other nets are set aside as special nets (run record
+  *Tile lanes on M4*). A bare FIXED wire left all 330 lanes open in a first run, which the
+  lanes check passed then; it now fails a lane whose wire misses a pin.
+- In release 1.0, `make check-lanes-top` stopped before it ran on a content-stamp race, fixed
+  by commit 21ec917; in the closure run it ran and passed.
 - The two-cycle `coef` lane is checked by a testbench assertion in `make bench-lane`, which
   CI runs. Sign-off's own bench does not run it, because the bench may not reach inside the
   design there.
@@ -135,7 +142,7 @@ minutes with a sign-off run beside it.
 `make signoff` builds both levels from a clean checkout to GDS, signs off the tile while the
 top is built on its views, and then runs the top's sign-off beside the project's own checks
 and the hand-off views, each step into its own log under `build/signoff-steps/`. The release
-run took 3 h 4 min at the pinned 8 threads. A release passes `SIGNOFF_FLAGS=--record`, and
+run of release 1.0 took 3 h 4 min at the pinned 8 threads. A release passes `SIGNOFF_FLAGS=--record`, and
 `signoff run signoff/NAME.toml --release` on each level follows it.
 
 Other targets:
@@ -149,6 +156,7 @@ Other targets:
 | `make signoff-tile`, `make signoff-top` | a level to GDS, then `signoff run` on it |
 | `make flat-timing`, `make correlation`, `make clocks` | flat timing, tile views against flat timing, clock trees (`checks/timing.md`) |
 | `make check-lanes-top`, `make check-lanes-tile` | lanes straight on M4, and their bad cases (`test-lanes-top`, `test-lanes-tile`) |
+| `make check-lane-clearance`, `make test-lane-clearance` | the tile's straight lane pins clear of the supply stack pads, and its bad case |
 | `make scan-tile`, `make scan-top`, `make test-scan` | scan load, capture and unload simulation and its bad cases |
 | `make check-layout`, `make test-check-layout` | SLVT share, tile utilization, pin pairs |
 | `make handoff`, `make check-handoff`, `make test-handoff` | hand-off views and their read-back, and its bad cases |
