@@ -182,7 +182,8 @@ The closure run's top and own checks
 ------------------------------------
 
 The same run built the top on tile route 6's views and GDS, signed it off and ran the
-project's own checks beside it (logs under ``build/signoff-steps/`` of the clone):
+project's own checks beside it (logs under ``build/signoff-steps/`` of the clone). It ended at
+02:07, after 2 h 47 min, with make's error from ``make correlation`` alone:
 
 ================================ =========================================================
 Step                             Result
@@ -197,7 +198,8 @@ top sign-off (``--record``)      SIGNOFF PASS, 29 checks; setup +18.2 ps at SS, 
 ``make correlation``             FAIL, up to 41.4 ps (SS broadcast lane, ``coef``), 38.3 ps
                                  on a hop; within 10 ps only for FF sample/decision setup
                                  (9.4 ps)
-``make clocks``                  CLOCKS_RESULT
+``make clocks``                  PASS, block 513.3 / 59.2 ps at SS (both modes), tile
+                                 159.0 / 19.8 ps, tile pins 311.8 to 324.8 ps, spread 13.0 ps
 ``make check-layout``            PASS, SLVT 2.0 % tile, 7.6 % top region, 2.1 % block;
                                  tile utilization 54.6 %
 ``make check-lanes-tile``        PASS, 146 lanes on M4, each joined to its pins
@@ -210,7 +212,7 @@ top sign-off (``--record``)      SIGNOFF PASS, 29 checks; setup +18.2 ps at SS, 
 
 The correlation report names the commit as ``release-1.0-6-g837e730-dirty``: the tile's
 sign-off with ``--record`` had rewritten ``runs/signoff.csv`` in the clone before the check
-ran. Seven of the 21 ``make clocks`` results (block func at FF, block shift at SS, TT and FF, tile
+ran. Seven of the 15 ``make clocks`` results (block func at FF, block shift at SS, TT and FF, tile
 pins at SS, TT and FF) were built by separate ``make`` calls on their own result files beside
 the run, with the same rules, as in the release run.
 
@@ -218,6 +220,11 @@ The tile pins' spread fell from 18.6 ps (release 1.0) to 13.0 ps at SS: tile 10'
 latest in release 1.0, now reads 317.8 ps, and tile 2's, at 324.8 ps, is the latest. The top
 was placed and its tree built again on the new tile's views, so the leaf wires are new; the
 cause of tile 10's earlier lateness was not traced.
+
+After the run, ``make test-lanes-tile`` on tile route 6 rejected both bad cases (the bent
+lane and the open lane), and the lane clearance check rejected
+``tests/cases/yvetot_tile_lane_on_rail.tcl`` on its floorplan (``coef_west_in[0]`` moved from
+y = 107.916 to 108.012 um, 12 nm from the rail at 108.000 um).
 
 Only the correlation fails, after the three recorded attempts on it (view correlation
 record); it stays in ``signoff/pending`` with these figures.

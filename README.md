@@ -61,7 +61,7 @@ Later commits on main change only records and documents.
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` not run (release 1.0: PASS, 30) | closure run, top |
 | Flat setup / hold, SS / FF | at least 0 | +18.2 ps / +8.4 ps | `make flat-timing`, closure run |
 | Tile view against flat timing | within 10 ps | up to 41.4 ps (SS, `coef` lane), 38.3 ps on a single hop | `make correlation`, closure run |
-| Block insertion delay / skew, SS | 595 / 100 ps | 513.3 / 59.2 ps (TT 405.3 / 47.9, FF 342.3 / 40.6) | `make clocks`, closure run |
+| Block insertion delay / skew, SS | 595 / 100 ps | 513.3 / 59.2 ps (TT 405.3 / 47.9, FF 342.3 / 40.6), both modes | `make clocks`, closure run |
 | Tile insertion delay / skew, SS | 350 / 80 ps | 159.0 / 19.8 ps, both modes | `make clocks`, closure run |
 | Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 311.8 to 324.8 ps at SS, spread 13.0 ps (TT 12.4, FF 12.5) | `make clocks`, closure run |
 | Lanes straight on M4 across the channels | all | pass, 768 stubs and 9,225 lanes | `make check-lanes-top`, closure run |
