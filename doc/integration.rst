@@ -226,7 +226,8 @@ FF scan            1024   21.7   0: ``scan_west_in[0]``       20.5   10: ``scan_
 ================== ====== ====== ============================ ====== ============================
 
 The closure run of commit 837e730 (the same comparison, on the tile whose lanes are routed
-first on their own tracks and the top built on it; not declared a release) gives:
+first on their own tracks and the top built on it; ``signoff run --release`` passed on both
+levels, not declared a release) gives:
 
 ================== ====== ====== ============================ ====== ============================
 Corner and class   Pins   Setup  Worst setup pin              Hold   Worst hold pin

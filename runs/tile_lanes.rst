@@ -226,5 +226,9 @@ lane and the open lane), and the lane clearance check rejected
 ``tests/cases/yvetot_tile_lane_on_rail.tcl`` on its floorplan (``coef_west_in[0]`` moved from
 y = 107.916 to 108.012 um, 12 nm from the rail at 108.000 um).
 
+``signoff run --release`` on the top, in the same clone after the record, read ``SIGNOFF PASS
+yvetot_eq: 30 passed; not applicable: frozen, antenna, rebuilt, faults``, its figures equal
+to those just recorded.
+
 Only the correlation fails, after the three recorded attempts on it (view correlation
 record); it stays in ``signoff/pending`` with these figures.

@@ -25,12 +25,12 @@ route H and the release run*). It is released with open items.
 The figures below come from the **closure run** of commit 837e730: one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout, which builds the tile whose lanes are routed
 first on their own tracks (tile route 6, run record *Tile lanes on M4*) and the top on it.
-The closure run has not been declared a release: `signoff run --release` passed on its tile
-and was not run on its top.
+`signoff run --release` passed on both of its levels afterwards; the closure run has not been
+declared a release, and release 1.0 stays the tagged hand-off.
 
 - Both levels are **signed off by the sign-off command** in the closure run: SIGNOFF PASS for
   `yvetot_tile` (27 checks; `--release` PASS, 28) and for `yvetot_eq` (29 checks, built
-  on the views and GDS of the tile of the same run).
+  on the views and GDS of the tile of the same run; `--release` PASS, 30).
 - Every own check passes in the closure run except one, so the closure that the
   specification asks for is **not complete** and the block is **not signed off in full**:
   the tile views are up to 41.4 ps from flat timing against the specification's 10 ps
@@ -58,7 +58,7 @@ Later commits on main change only records and documents.
 | Top clock slew, TT | at most 60 ps | 19.2 ps | closure run, top sign-off |
 | Top IR drop | at most 2 % (the tile 1 %) | 1.42 % VDD, 1.43 % VSS (tile 0.41 % and 0.36 %) | closure run, both sign-offs |
 | Top routing, DRC (283 sampled windows), LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | closure run, top sign-off |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` not run (release 1.0: PASS, 30) | closure run, top |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks; `--release` PASS, 30 checks | closure run, top |
 | Flat setup / hold, SS / FF | at least 0 | +18.2 ps / +8.4 ps | `make flat-timing`, closure run |
 | Tile view against flat timing | within 10 ps | up to 41.4 ps (SS, `coef` lane), 38.3 ps on a single hop | `make correlation`, closure run |
 | Block insertion delay / skew, SS | 595 / 100 ps | 513.3 / 59.2 ps (TT 405.3 / 47.9, FF 342.3 / 40.6), both modes | `make clocks`, closure run |
