@@ -63,8 +63,9 @@ OKAY.
   reaching the compute domain.
 * Every other transfer is pushed into the command FIFO in the first data-phase cycle, with
   ``hwdata`` for a write. ``hreadyout`` stays low until its response returns through the
-  read-data FIFO. The transfer completes at most 6 ``hclk`` cycles plus 4 ``clk`` cycles
-  after its address phase starts.
+  read-data FIFO. An OKAY transfer completes at most 5 ``hclk`` cycles plus 4 ``clk``
+  cycles after the ``hclk`` edge that ends its address phase, and an ERROR one ``hclk`` cycle
+  later.
 * OKAY ends with ``hreadyout`` high and ``hresp`` low, with ``hrdata`` valid for a read.
   ERROR takes the usual two cycles: ``hresp`` high with ``hreadyout`` low, then both high.
   ``hrdata`` is zero outside a read's OKAY cycle.
@@ -73,13 +74,14 @@ Both FIFOs are Gray-coded asynchronous FIFOs of depth 4, as in *On-Chip Network 
 (textbook), section 10. Whether a write is accepted is decided in the compute domain when
 the command executes, so the response always agrees with the state that the write met.
 
-The bound counts 6 ``hclk`` cycles for the address phase, the command FIFO write, the wait
-for the first synchronizer edge after the response is written, the second synchronizer stage,
-the read-data FIFO read and the answer. The compute side takes at most 3 ``clk`` cycles for
-the wait for the first synchronizer edge after the command is written, the second stage and
-the cycle in which the command executes and writes its response. The fourth ``clk`` cycle is
-margin for the two pointer crossings. A change that lands in a synchronizer's setup window
-can miss that edge, so each wait can exceed one cycle by up to the window.
+The bound counts 5 ``hclk`` cycles from the edge that ends the address phase: the command
+FIFO write, the wait for the first synchronizer edge after the response is written, the
+second synchronizer stage, the read-data FIFO read and the answer. An ERROR adds its second
+cycle. The compute side takes at most 3 ``clk`` cycles for the wait for the first
+synchronizer edge after the command is written, the second stage and the cycle in which the
+command executes and writes its response. The fourth ``clk`` cycle is margin for the two
+pointer crossings. A change that lands in a synchronizer's setup window can miss that edge,
+so each wait can exceed one cycle by up to the window.
 
 Registers
 ---------
@@ -158,11 +160,11 @@ write to ``TARGET`` while a request is armed     OKAY, the armed copy keeps its 
 ``ACTION`` arriving late                         ERROR, ``STATUS`` bit 3 set, nothing armed
 any transfer while the compute reset or its      ERROR, nothing reaches the compute domain
 copy in ``hclk`` is active
-transfer waiting for its response when the       ERROR, unless its answer reaches the port by
-compute reset starts                             the second ``hclk`` edge after ``rst_n``
-                                                 falls (with ``test_mode`` low), which ends
-                                                 OKAY. A command not yet executed never
-                                                 executes
+transfer waiting for its response when the       ERROR, unless it ends OKAY by the third
+compute reset starts                             ``hclk`` edge after ``rst_n`` falls (with
+                                                 ``test_mode`` low), which answers a command
+                                                 that executed before the fall. A command not
+                                                 yet executed never executes
 any transfer while ``hresetn`` is low            abandoned, as AHB-Lite defines. With
                                                  ``test_mode`` low, its command can still
                                                  execute up to the second ``clk`` edge after
