@@ -262,10 +262,17 @@ foreach corner $::top_corners {
 # buffers' delay says the gap needs. A buffer chain speeds up more than clk's long wires at FF,
 # so the chain is then lengthened until the mean of the SS and FF gaps is within
 # TOP_BALANCE_TOLERANCE, which leaves hclk about as late at SS as it is early at FF.
+# The gaps are measured with the clock wires' extracted figures (TOP_CLOCK_WIRE_RES and
+# TOP_CLOCK_WIRE_CAP) in place of the platform's M6 figures, which give clk's double-spaced
+# trunk 1.75 times its extracted capacitance and put clk's registers 80 ps late at SS against
+# hclk's short chain.
 proc hclk_gap {corner} {
     read_sdc $::env(TOP_SDC)
+    set_wire_rc -clock -resistance $::env(TOP_CLOCK_WIRE_RES) -capacitance $::env(TOP_CLOCK_WIRE_CAP)
     estimate_parasitics -placement
-    return [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival hclk $corner]}]
+    set gap [expr {[mean_clock_arrival clk $corner] - [mean_clock_arrival hclk $corner]}]
+    set_wire_rc -clock -layer M6
+    return $gap
 }
 proc hclk_delay {index} {
     global block delay_master tree_nets
@@ -317,6 +324,9 @@ foreach corner $::top_corners {
     puts [format "%d delay buffers at the hclk pin; %s: top clk registers %.1f ps after the hclk registers" \
         $hclk_delays $corner [hclk_gap $corner]]
 }
+# The rest of the stage estimates clock wires on M6 again, as the tree builder did.
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
 # TILE PIN ARRIVALS
 foreach corner $::top_corners {
     set arrivals [tile_arrivals $corner]

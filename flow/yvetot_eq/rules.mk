@@ -46,7 +46,7 @@ $(eval $(call content-stamp,$(TOP_STAMPS)/place.sha,\
     $(call hash-words,$(TOP_PLACE_DENSITY) $(TOP_SETUP_MARGIN))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/cts.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/clock.tcl $(TOP_FLOW)/arrivals.tcl $(TOP_TILE_LATENCIES)); \
-    $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN) $(TOP_BALANCE_TOLERANCE))))
+    $(call hash-words,$(TOP_CLOCK_BUFFER) $(TOP_TRUNK_BUFFER) $(TOP_DELAY_BUFFER) $(TOP_CLOCK_LIMIT) $(TOP_CLOCK_MATCH) $(TOP_HOLD_MARGIN) $(TOP_BALANCE_TOLERANCE) $(TOP_CLOCK_WIRE_RES) $(TOP_CLOCK_WIRE_CAP))))
 $(eval $(call content-stamp,$(TOP_STAMPS)/route.sha,\
     $(call top-hash,$(TOP_FLOW)/timing.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/lane_guides.tcl); \
     $(call hash-words,$(TOP_SIGNAL_LAYERS) $(TOP_CLOCK_LAYERS) $(TOP_LAYER_ADJUSTMENT) $(TOP_ANTENNA_ITERATIONS) $(TOP_ROUTE_SETUP_MARGIN))))
