@@ -91,19 +91,19 @@ the registers, with its skew over all registers of the block (tiles included), i
    ======== ====================== ====================== ======================
    Clock    SS (ps)                TT (ps)                FF (ps)
    ======== ====================== ====================== ======================
-   ``clk``  531.1, skew 73.1       420.9, skew 60.0       357.4, skew 52.4
-   ``hclk`` 628.9, skew 30.9       458.0, skew 23.0       357.6, skew 18.7
+   ``clk``  532.9, skew 75.4       423.6, skew 63.3       359.7, skew 55.4
+   ``hclk`` 549.8, skew 31.4       401.0, skew 23.7       314.0, skew 19.6
    ======== ====================== ====================== ======================
 
 The first figure is the latest register's arrival and the skew the spread between the
 earliest and the latest, over all 47,677 ``clk`` registers of the block, tiles included, and
-the 253 ``hclk`` registers (``make clocks`` in the sign-off run of commit 330a5d5). Both modes
+the 253 ``hclk`` registers (``make clocks`` in the sign-off run of commit b11a65d). Both modes
 give the same figures. The port budgets count from the mean arrival at the port registers,
-which sign-off reads as 528.5 ps for ``clk`` and 642.0 ps for ``hclk`` at SS (418.9 and 465.5
-ps at TT, 355.3 and 362.2 ps at FF). A chain of delay buffers at the ``hclk`` pin brings
-``hclk`` to the top's registers with ``clk``, for the shift crossings (plan, Clock plan). The
-specification bounds the insertion delay at 595 ps from the block's pin and the skew at 100
-ps; ``hclk``'s 628.9 ps at SS is over that bound.
+which the ``func`` constraints read as 532.2 ps for ``clk`` and 562.3 ps for ``hclk`` at SS
+(421.7 and 408.0 ps at TT, 357.5 and 317.8 ps at FF) on the extracted layout. A chain of delay
+buffers at the ``hclk`` pin brings ``hclk`` to the top's registers with ``clk``, for the shift
+crossings (plan, Clock plan). The specification bounds the insertion delay at 595 ps from the
+block's pin and the skew at 100 ps, and both clocks meet it at every corner.
 
 Power
 -----
@@ -128,7 +128,7 @@ Static drop, top, VDD / VSS    1.43 % / 1.43 %        sign-off of the block, at 
 Static drop, tile, VDD / VSS   0.41 % / 0.36 %        sign-off of the tile
 ============================== ====================== =========================================
 
-The figures are from the sign-off run of commit 330a5d5.
+The figures are from the sign-off run of commit b11a65d.
 The grid has two M6 straps of 0.544 um a rail at the tiles' mid-height, where sign-off loads
 each tile's current; the flow's estimate for them was 1.47 % and 1.48 %.
 
@@ -160,7 +160,7 @@ stages of the compute reset synchronizer. The block has 16 chains, from ``scan_i
 second segment, and then passes through a stripe of the top's registers, first those on
 ``clk`` and then those on ``hclk``. A lockup latch ends every segment and every clock group,
 so a chain changes clock only through a latch. The chains hold 2,956 to 2,973 flip-flops
-each (``make scan-top`` in the sign-off run of commit 330a5d5).
+each (``make scan-top`` in the sign-off run of commit b11a65d).
 
 A tester uses the block as follows:
 
@@ -195,8 +195,8 @@ Constraints                  SDC of the block for ``func`` and ``shift``
 Timing models                Liberty of the tile and of the block at SS, TT and FF
 ============================ ====================================================================
 
-In the sign-off run of commit 330a5d5 every view was written and read back (``make handoff``,
-183 s).
+In the sign-off run of commit b11a65d every view was written and read back (``make handoff``,
+158 s).
 The block's LEF obstructs every layer over the whole outline, M9 included, so its M9 supply
 pins lie inside the obstruction and the chip's grid meets them by overlap, as described
 above. The block's models carry no driving cell, load, uncertainty or derate, so the chip's
@@ -211,27 +211,27 @@ block at every tile pin (``make correlation``): the setup and hold slack at the 
 tiles as their models, against the slack of the pin's loads with the tiles' routed netlists
 and SPEF linked flat. The table gives, for each corner and pin class, the pins compared, the
 largest difference in ps (model minus flat) and the tile and pin where it occurs. The run is
-the sign-off run of commit 330a5d5. The specification asks for 10 ps, and the models miss it
+the sign-off run of commit b11a65d. The specification asks for 10 ps, and the models miss it
 in every class but FF sample/decision setup.
 
 ================== ====== ====== ============================ ====== ============================
 Corner and class   Pins   Setup  Worst setup pin              Hold   Worst hold pin
 ================== ====== ====== ============================ ====== ============================
 SS hop             5901   41.0   9: ``grad_east_in[96]``      41.6   10: ``grad_east_in[18]``
-SS broadcast lane  4537   41.5   8: ``coef_east_out[36]``     39.7   0: ``wrap_west_out[22]``
+SS broadcast lane  4537   41.0   8: ``coef_east_out[36]``     38.5   8: ``wrap_east_in[9]``
 SS network lane    5184   29.7   8: ``suffix_east_in[18]``    35.4   9: ``prefix_east_out[13]``
 SS sample/decision 384    18.9   9: ``sample_in[7]``          24.5   10: ``sample_in[0]``
-SS scan            1024   30.3   0: ``scan_west_in[0]``       33.6   10: ``scan_west_in[9]``
-TT hop             5901   28.3   9: ``grad_east_in[96]``      34.5   15: ``hist_east_out[11]``
-TT broadcast lane  4537   25.4   1: ``coef_east_out[36]``     34.5   1: ``wrap_west_out[11]``
+SS scan            1024   30.2   0: ``scan_west_in[0]``       33.6   10: ``scan_west_in[9]``
+TT hop             5901   28.3   9: ``grad_east_in[96]``      32.6   10: ``grad_east_in[108]``
+TT broadcast lane  4537   24.9   0: ``coef_west_in[36]``      32.1   12: ``wrap_east_in[4]``
 TT network lane    5184   24.6   10: ``suffix_west_out[10]``  26.3   10: ``suffix_east_in[1]``
-TT sample/decision 384    12.3   3: ``sample_in[7]``          19.0   10: ``sample_in[17]``
-TT scan            1024   24.3   0: ``scan_west_in[0]``       25.6   11: ``scan_west_out[15]``
-FF hop             5901   21.3   10: ``grad_west_out[124]``   26.3   15: ``hist_east_out[4]``
-FF broadcast lane  4537   20.8   8: ``coef_west_in[36]``      26.3   0: ``wrap_west_out[4]``
+TT sample/decision 384    12.3   13: ``sample_in[7]``         19.0   10: ``sample_in[17]``
+TT scan            1024   24.1   0: ``scan_west_in[0]``       25.6   10: ``scan_east_in[15]``
+FF hop             5901   21.3   9: ``grad_east_in[124]``     25.9   15: ``hist_east_out[0]``
+FF broadcast lane  4537   20.5   9: ``coef_east_out[36]``     25.9   0: ``wrap_east_in[0]``
 FF network lane    5184   21.8   9: ``suffix_east_in[10]``    20.2   10: ``suffix_east_in[1]``
 FF sample/decision 384    9.4    15: ``sample_in[7]``         14.8   10: ``sample_in[17]``
-FF scan            1024   22.4   0: ``scan_west_in[0]``       20.4   10: ``scan_east_in[15]``
+FF scan            1024   22.2   0: ``scan_west_in[0]``       20.4   11: ``scan_west_out[15]``
 ================== ====== ====== ============================ ====== ============================
 
 The comparison covers the ``func`` mode only, and pins that no path reaches in either
@@ -242,13 +242,13 @@ pin by up to 44 ps, so single figures can be off in either direction. The causes
 differences and the fixes that are still open are in the view correlation record. Until the
 models meet the 10 ps, chip-level timing through them needs that much more margin, and the
 block's own sign-off is backed by the flat timing check (``make flat-timing``), which passes
-in the same run with 15.4 ps of setup and 2.6 ps of hold margin. The tile views give hold
+in the same run with 17.3 ps of setup and 1.9 ps of hold margin. The tile views give hold
 from their late clock-to-output only, which is later than the earliest, so hold at the chip
 level through them should be judged with that in mind.
 
 Open items
 ----------
 
-In the sign-off run of commit 330a5d5 both levels pass the sign-off command. The project's own
-checks fail on the tile models' correlation (up to 41.6 ps against 10 ps) and on ``hclk``'s
-insertion delay (628.9 ps at SS against 595 ps). The README keeps the list with its figures.
+In the sign-off run of commit b11a65d both levels pass the sign-off command. The project's own
+checks fail on the tile models' correlation alone (up to 41.6 ps against 10 ps). The README
+keeps the list with its figures.

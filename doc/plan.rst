@@ -909,12 +909,17 @@ path from ``hclk`` into ``clk`` would need that much hold delay. The clock-tree 
 puts a chain of ``BUFx4f`` delay buffers at the ``hclk`` pin, lengthened until the mean arrival
 at the top's ``hclk`` registers lies between that of its ``clk`` registers at SS and at FF
 within ``TOP_BALANCE_TOLERANCE``. A buffer chain speeds up more than ``clk``'s long wires at
-FF, so ``hclk`` then comes slightly after ``clk`` at SS and slightly before it at FF, and the
-flow's hold repair covers what is left. In the sign-off run of commit 330a5d5, ``hclk``
-came 495.5 ps before ``clk`` at SS without the chain, and 29 buffers left it 42.0 ps after
-``clk`` at SS, 11.5 ps before it at TT and 42.8 ps before it at FF (placement estimates). The
-chain makes ``hclk``'s insertion delay 628.9 ps at SS in that run, over the 595 ps that the
-specification allows.
+FF, so ``hclk`` then comes after ``clk`` at SS and before it at FF, and the flow's hold repair
+covers what is left. The stage measures these gaps with the clock wires' extracted figures,
+13.4 ohm and 0.100 fF a micron (``TOP_CLOCK_WIRE_RES`` and ``TOP_CLOCK_WIRE_CAP``, those of
+the trunk's 197 um segments), because the platform's M6 figures give the double-spaced trunk
+1.75 times its extracted capacitance and put ``clk``'s registers about 80 ps late at SS, while
+``hclk``'s short chain wires hardly differ. The rest of the stage keeps the M6 figures. In the
+sign-off run of commit b11a65d, ``hclk`` came 401.0 ps before ``clk`` at SS without the chain,
+and 25 buffers left it 35.7 ps after ``clk`` at SS, 6.4 ps before it at TT and 31.3 ps before
+it at FF (placement estimates). On the extracted layout, ``hclk``'s registers come 518.4 to
+549.8 ps after its pin at SS, within the 595 ps that the specification allows, and ``clk``'s
+457.6 to 532.9 ps.
 
 The tree builder clusters the top's registers into leaves of at most 12 sinks. With its
 default of 20, route D had leaves of up to 34 pins, and one ``BUFx12f`` leaf drove 25 flops

@@ -52,6 +52,10 @@ shift pair run 2           2f07ef9   clock tree     n/a       n/a        n/a    
 shift pair run 3           2140116   GDS, sign-off  +15.4     0          +7.8    0      fail  n/a         shift_crossings
 shift pair run 4 (clean    330a5d5   GDS, sign-off  +15.4     0          +6.5    0      0     n/a         shift_crossings
 checkout, both levels)
+hclk chain trial (wire     b11a65d*  clock tree     n/a       n/a        n/a     n/a    n/a   n/a         hclk_insertion
+figures for the stage)
+hclk chain run (clean      b11a65d   GDS, sign-off  +17.3     0          +8.5    0      0     n/a         hclk_insertion
+checkout, both levels)
 ========================== ========= ============== ========= ========== ======= ====== ===== =========== ==========
 
 The tile run marked * used that commit's flow with the earlier outline (see its record). Top
@@ -71,7 +75,7 @@ Route G's slack is the flow's own after its ECO; it was not signed off.
 Route H ran every stage from the floorplan at 8 threads in the main build; its slack is the
 flow's own after its ECO. The release run built both levels from a clean checkout at 8
 threads and reproduced tile route 5 and route H exactly; its slack is sign-off's, and its
-sign-offs are the runs now recorded in runs/signoff.csv. The view tables trial is on the
+sign-offs were recorded in runs/signoff.csv at release 1.0. The view tables trial is on the
 branch ``views-tables``, not on main: it wrote tile views and ran the correlation on route
 F's database (see its record).
 
@@ -80,15 +84,21 @@ threads, on the global route database of an earlier run (marked *); their figure
 router's violations and the lanes check. Closure run 1 is a clean checkout of 4c36e53 at 8
 threads, stopped after the tile's sign-off had failed on 330 open lanes; its slack is from
 that failed sign-off. The closure run is a clean checkout of 837e730 at 8 threads; its
-sign-offs are the runs now recorded in runs/signoff.csv.
+sign-offs were recorded in runs/signoff.csv until shift pair run 4.
 
 The shift pair runs used 8 threads. Run 1 built both levels from a clean checkout; its slack
 is from the top's failed sign-off (hold in ``shift`` at FF). Run 2 stopped in the top's clock
 tree stage. Runs 3 and 4 were clean checkouts on run 2's build folder, whose make rules kept
 the tile and the top's stages with unchanged inputs; run 3's top sign-off failed routing and
 LVS on a database written after extraction, and was stopped; its slack is the flow's own after
-the ECO, and its DRC column is sign-off's routing check. Run 4's sign-offs are the runs now
-recorded in runs/signoff.csv. The area of these runs was not read.
+the ECO, and its DRC column is sign-off's routing check. Run 4's sign-offs were recorded in
+runs/signoff.csv until the hclk chain run. The area of these runs was not read.
+
+The hclk chain runs used 8 threads, on a copy of shift pair run 4's build folder, whose make
+rules kept the tile and the top's stages up to placement. The trial (marked *) ran b11a65d's
+flow with the clock wires' extracted figures kept for the whole clock-tree stage, from a
+clean checkout of its own commit, and was stopped in that stage. The hclk chain run is a clean
+checkout of b11a65d; its sign-offs are the runs now recorded in runs/signoff.csv.
 
 The records:
 
@@ -109,3 +119,5 @@ The records:
 * ``shift_crossings.rst``: the shift mode's clock pair, the ``hclk`` delay chain, and the four
   runs of both levels that followed (the engine's step fix and the top's floorplan check in
   ``make signoff`` among them).
+* ``hclk_insertion.rst``: why the ``hclk`` chain came out four buffers long, the chain sized on
+  the clock wires' extracted figures, a stopped trial and the sign-off run of both levels.

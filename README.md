@@ -7,7 +7,7 @@ hardened tile, `yvetot_tile`, three symbols each, placed west to east. A top reg
 end of `yvetot_eq` holds the AHB-Lite port, the coefficient banks and the sign-error LMS
 adaptation engine. The block is 820.8 x 168.48 um and holds about 500,000 placed cells.
 
-![The block of the sign-off run of 330a5d5 with its tiles merged in, M2 (blue) to M5 (orange), drawn by `make picture-gds-top`](doc/images/yvetot_eq_layout.png)
+![The block of the sign-off run of b11a65d with its tiles merged in, M2 (blue) to M5 (orange), drawn by `make picture-gds-top`](doc/images/yvetot_eq_layout.png)
 
 The design is specified in [doc/plan.rst](doc/plan.rst) (datapath, pipeline, adaptation,
 resets, floorplan, clock and power plans) and [doc/interface.rst](doc/interface.rst) (ports,
@@ -18,28 +18,26 @@ The review of the plan and the tests that cover each finding are in
 
 ## Status
 
-The figures below come from the **sign-off run of commit 330a5d5**: one `make signoff
+The figures below come from the **sign-off run of commit b11a65d**: one `make signoff
 SIGNOFF_FLAGS=--record` from a clean checkout at the pinned 8 threads, which signs off both
-levels and runs the project's own checks (run record *Shift crossings timed*, run 4). Its
-build folder was that of the two runs before it, of 2f07ef9 and 2140116, so the make rules
-kept the stages whose inputs had not changed: the whole tile and the top's synthesis,
-floorplan and grid (built by the run of 2f07ef9), and the top's placement, clock tree and
-routing (built by the run of 2140116, whose flow differs from 330a5d5 only in the ECO and fill
-stages). The top was built again from its ECO, and both
-sign-offs and every own check ran again.
+levels and runs the project's own checks (run record *hclk insertion delay*). Its build
+folder was a copy of that of the sign-off run of 330a5d5, so the make rules kept the stages
+whose inputs had not changed: the whole tile and the top's synthesis, floorplan and grid
+(built by the run of 2f07ef9), and the top's placement (built by the run of 2140116). The top
+was built again from its clock tree, and both sign-offs and every own check ran again.
 
 - Both levels are **signed off by the sign-off command**: SIGNOFF PASS for `yvetot_tile`
   (27 checks) and for `yvetot_eq` (29 checks, built on the views and GDS of the tile of the
   same run, its DRC deck on 283 sampled windows). The `shift` mode times `clk` and `hclk` as
   one synchronous pair, so every lockup crossing is timed for setup and hold at every corner.
-- Two own checks fail, so the closure that the specification asks for is **not complete** and
+- One own check fails, so the closure that the specification asks for is **not complete** and
   the block is **not signed off in full**: the tile views are up to 41.6 ps from flat timing
-  against the specification's 10 ps (`make correlation`), and `hclk` reaches its latest
-  register 628.9 ps after the block pin at SS, over the specification's 595 ps (`make
-  clocks`), since the delay chain that brings `hclk` to the top's registers with `clk` for the
-  shift crossings makes it that late. The correlation stands in `signoff/pending` with its
-  figure.
-- Flat timing of the whole block passes (+15.4 ps setup at SS, +2.6 ps hold at FF), and so do
+  against the specification's 10 ps (`make correlation`). It stands in `signoff/pending` with
+  its figure.
+- The clock trees meet the specification's insertion and skew limits at every corner (`make
+  clocks`): `hclk` reaches its latest register 549.8 ps after the block pin at SS and `clk`
+  532.9 ps, against 595 ps.
+- Flat timing of the whole block passes (+17.3 ps setup at SS, +1.9 ps hold at FF), and so do
   the top's floorplan and scan check on the final database with its five bad cases, the lanes
   at both levels, scan at both levels, layout, the four-state check and the hand-off
   read-back.
@@ -61,30 +59,29 @@ Later commits on main change only records, documents and the layout picture.
 | Tile setup slack, SS, both modes | at least 0 | +4.4 ps | tile sign-off |
 | Tile hold slack, FF | at least 0 | +5.6 ps | tile sign-off |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks | tile |
-| Top setup slack, SS (tiles by their views) | at least 0 | +15.4 ps | top sign-off |
-| Top hold slack, FF, both modes | at least 0 | +6.5 ps | top sign-off |
-| Top hold slack in `shift`, SS, `clk` and `hclk` one pair | at least 0 | +17.7 ps (`clk` into `hclk`, a synchronizer's first stage) | top sign-off |
-| Top clock slew, TT | at most 60 ps | 33.7 ps | top sign-off |
+| Top setup slack, SS (tiles by their views) | at least 0 | +17.3 ps | top sign-off |
+| Top hold slack, FF, both modes | at least 0 | +8.5 ps | top sign-off |
+| Top hold slack in `shift`, SS, `clk` and `hclk` one pair | at least 0 | +19.1 ps (`clk` into `hclk`, `response_fifo.storage[3][9]` into `hrdata[9]`) | top sign-off |
+| Top clock slew, TT | at most 60 ps | 34.9 ps | top sign-off |
 | Top IR drop | at most 2 % (the tile 1 %) | 1.43 % VDD, 1.43 % VSS (tile 0.41 % and 0.36 %) | both sign-offs |
 | Top routing, DRC (283 sampled windows), LVS (metal trace), equivalence, crossings, port buffers, levels | pass | pass | top sign-off |
 | Top sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks | top |
 | Top floorplan and scan check, on the final database | pass, bad cases rejected | pass: 820.800 x 168.480 um (4.87:1), 17 channels of 4.320 um, 520 ports on their edges and layers, 384 port buffers, 1,738 top scan flops; 5 bad cases rejected | `make floorplan-checks-top` |
-| Flat setup / hold, SS / FF | at least 0 | +15.4 ps / +2.6 ps | `make flat-timing` |
-| Tile view against flat timing | within 10 ps | **fails**: up to 41.6 ps (SS hop hold), 41.5 ps on the `coef` lane | `make correlation` |
-| Block insertion delay / skew, SS | 595 / 100 ps | **fails** for `hclk`: 628.9 / 30.9 ps (TT 458.0 / 23.0, FF 357.6 / 18.7); `clk` 531.1 / 73.1 ps (TT 420.9 / 60.0, FF 357.4 / 52.4) | `make clocks` |
-| Tile insertion delay / skew, SS | 350 / 80 ps | 159.0 / 19.8 ps, both modes | `make clocks` |
-| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 315.4 to 334.8 ps at SS, spread 19.4 ps (TT 19.1, FF 19.3) | `make clocks` |
+| Flat setup / hold, SS / FF | at least 0 | +17.3 ps / +1.9 ps | `make flat-timing` |
+| Tile view against flat timing | within 10 ps | **fails**: up to 41.6 ps (SS hop hold), 41.0 ps on the `coef` lane | `make correlation` |
+| Block insertion delay / skew, every corner | 595 / 100 ps | pass: `hclk` 549.8 / 31.4 ps at SS (TT 401.0 / 23.7, FF 314.0 / 19.6); `clk` 532.9 / 75.4 ps (TT 423.6 / 63.3, FF 359.7 / 55.4); both modes | `make clocks` |
+| Tile insertion delay / skew, every corner | 350 / 80 ps | 159.0 / 19.8 ps at SS, both modes | `make clocks` |
+| Tile pins from the block pin (plan) | at most 401 ps, matched within 20 ps | 315.0 to 334.3 ps at SS, spread 19.4 ps (TT 19.1, FF 19.3) | `make clocks` |
 | Lanes straight on M4 across the channels | all | pass, 768 sample and decision nets and 9,225 lanes | `make check-lanes-top` |
 | Tile lanes on M4, joined to their pins | all | pass, 146 lanes | `make check-lanes-tile` |
 | Scan load, capture, unload | every chain | pass: 16 chains of 2,956 to 2,973 flops, 47,386 flops captured; 32 tile segments of 89 to 90 | `make scan-top`, `make scan-tile` |
 | Four-state check | no unknown control output | pass | `make xcheck` |
-| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.0 %, top region 11.2 %, block 2.2 %; tile 54.6 % | `make check-layout` |
+| SLVT share, tile utilization, pin pairs | at most 25 % SLVT | pass: tile 2.0 %, top region 11.3 %, block 2.2 %; tile 54.6 % | `make check-layout` |
 | Outline | tile 7,376 um2, block 138,289 um2 | 7,375.4 um2, 138,288.4 um2 | both sign-offs |
 | Power at the workload, TT | none set | block 310.0 mW, tile 18.99 mW | both sign-offs |
-| Hand-off views read back | all 18 | pass, in 183 s | `make handoff` |
+| Hand-off views read back | all 18 | pass, in 158 s | `make handoff` |
 
-Every figure is from the sign-off run of commit 330a5d5 (run record *Shift crossings timed*,
-run 4).
+Every figure is from the sign-off run of commit b11a65d (run record *hclk insertion delay*).
 
 ## RTL freeze
 
@@ -99,15 +96,7 @@ applied.
 
 ## Open work and known weaknesses
 
-- `hclk` reaches its latest register 628.9 ps after the block pin at SS, over the
-  specification's 595 ps. In `shift` the two clocks are pulsed together and every chain
-  crosses between them, so the clock-tree stage puts 29 delay buffers at the `hclk` pin until
-  `hclk` reaches the top's registers with `clk`, centred between SS and FF: 42.0 ps after `clk`
-  at SS and 42.8 ps before it at FF. A chain balanced at SS alone took 27 buffers on a
-  development build, with `hclk` 2.8 ps after `clk` at SS and 64.6 ps before it at FF
-  (placement estimates). Taken 39.2 ps earlier at SS, the latest `hclk` register would come
-  at about 590 ps; that chain was not signed off, and it leaves more hold for the repair at FF.
-- The tile views are up to 41.6 ps from flat timing on a single hop and 41.5 ps on the `coef`
+- The tile views are up to 41.6 ps from flat timing on a single hop and 41.0 ps on the `coef`
   lane at SS (48.8 and 43.3 ps in release 1.0). A trial writer (branch `views-tables`, not on
   main) that characterizes checks and clock-to-output arcs over both transitions, derates the
   checks, writes an early view and times the check without clock reconvergence pessimism
@@ -116,18 +105,25 @@ applied.
   tile edge (view correlation record). The top was not placed on its views.
 - Sign-off and the top flow read the late view only, so hold at the top through the views
   uses the late clock-to-output, which the trial found up to 19.1 ps later than the earliest
-  at SS. The block's hold is judged flat by `make flat-timing`, which passes with 2.6 ps.
+  at SS. The block's hold is judged flat by `make flat-timing`, which passes with 1.9 ps.
 - The flow times the shift pair with a second pair of clocks on the `clk` and `hclk` pins,
   beside the `func` clocks. It gives `hresetn`'s input delay from that pair as figures, the SS
   arrival late and the FF arrival early at every corner, because a second input delay with a
-  reference pin on a port stopped OpenSTA's arrival search (run record, run 2); so the flow
+  reference pin on a port stopped OpenSTA's arrival search (run record *Shift crossings
+  timed*, run 2); so the flow
   puts more delay than the shift constraints ask on `hresetn` into its synchronizer at SS.
-  After the ECO's re-route the flow reads -47.2 ps of shift hold at SS on
+  After the ECO's re-route the flow reads -19.2 ps of shift hold at SS on
   `crossing_control.host_ack_sync.stage1`, a path that exists only with `test_mode` low, where
   the clocks are unrelated; sign-off's `shift` timing, with `test_mode` high, passes.
+- The `hclk` chain is sized with clock wire figures measured once, on the extracted trunk of
+  the sign-off run of 330a5d5 (`TOP_CLOCK_WIRE_RES` and `TOP_CLOCK_WIRE_CAP`); no step
+  measures them again when the trunk changes. The rest of the flow estimates clock wires with
+  the platform's M6 figures, which put `clk` about 80 ps late at SS, so the balance against the
+  tiles and the repairs before the ECO see that error; the ECO repairs on extracted timing.
+  `hclk`'s latest register has 45.2 ps to spare against the insertion limit at SS.
 - Each leaf buffer of the top tree drives two tiles, and the even tile's pin lies about 47 um
   west along the tiles' mid-height, where the grid's M6 straps run. Tile 10's pin is the
-  latest at SS, 6.0 ps after the next one (spread 19.4 ps against the plan's 20 ps), as in
+  latest at SS, 4.4 ps after the next one (spread 19.4 ps against the plan's 20 ps), as in
   release 1.0. That leaf wire was not traced.
 - The tile's straight lanes are routed in a pass of their own with every other M4 track
   blocked, and kept as FIXED wires. The flow depends on two router behaviours seen here and
@@ -136,9 +132,10 @@ applied.
   *Tile lanes on M4*). A bare FIXED wire left all 330 lanes open in a first run, which the
   lanes check passed then; it now fails a lane whose wire misses a pin.
 - The ECO writes its database before it extracts the re-routed wires: a database written
-  after that extraction failed sign-off's routing and LVS checks (run record, run 3). The
+  after that extraction failed sign-off's routing and LVS checks (run record *Shift crossings
+  timed*, run 3). The
   threshold swaps that the ECO chooses on the extracted timing are made by the fill stage;
-  the run of 330a5d5 needed none, so that path has not been seen to swap a cell.
+  the runs of 330a5d5 and b11a65d needed none, so that path has not been seen to swap a cell.
 - The two-cycle `coef` lane is checked by a testbench assertion in `make bench-lane`, which
   CI runs. Sign-off's own bench does not run it, because the bench may not reach inside the
   design there.
