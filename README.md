@@ -169,8 +169,8 @@ line `N passed, N failed`:
   it, `signoff run --early` on it, and `signoff run --early` on the top's synthesized netlist
   with tile views taken from that placement.
 
-On a clean clone of commit 5b9aa9d, with an empty environment, `.ci/run` passed all six
-steps in 10 minutes, with a clock-tree check of the sign-off run beside it.
+On a clean clone of commit cc527e2, with an empty environment but for `PATH`, `.ci/run`
+passed all six steps in 12 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, signs off the tile while the
 top is built on its views, and then runs the top's sign-off beside the project's own checks
