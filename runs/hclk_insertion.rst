@@ -1,5 +1,5 @@
 hclk insertion delay: the chain sized on extracted clock wires
-=============================================================
+==============================================================
 
 In the sign-off run of commit 330a5d5 (run record *Shift crossings timed*, run 4), ``hclk``
 reached its latest register 628.9 ps after the block pin at SS, against the specification's

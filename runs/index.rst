@@ -80,7 +80,7 @@ branch ``views-tables``, not on main: it wrote tile views and ran the correlatio
 F's database (see its record).
 
 The tile trunk trial and the two-pass trials ran the flow's detailed route stage alone, at 8
-threads, on the global route database of an earlier run (marked *); their figures are the
+threads, on the global route database of an earlier run (marked \*); their figures are the
 router's violations and the lanes check. Closure run 1 is a clean checkout of 4c36e53 at 8
 threads, stopped after the tile's sign-off had failed on 330 open lanes; its slack is from
 that failed sign-off. The closure run is a clean checkout of 837e730 at 8 threads; its
@@ -95,7 +95,7 @@ the ECO, and its DRC column is sign-off's routing check. Run 4's sign-offs were 
 runs/signoff.csv until the hclk chain run. The area of these runs was not read.
 
 The hclk chain runs used 8 threads, on a copy of shift pair run 4's build folder, whose make
-rules kept the tile and the top's stages up to placement. The trial (marked *) ran b11a65d's
+rules kept the tile and the top's stages up to placement. The trial (marked \*) ran b11a65d's
 flow with the clock wires' extracted figures kept for the whole clock-tree stage, from a
 clean checkout of its own commit, and was stopped in that stage. The hclk chain run is a clean
 checkout of b11a65d; its sign-offs are the runs now recorded in runs/signoff.csv.
